@@ -1,0 +1,708 @@
+.. ============================================================================
+.. specification.rst
+.. Octree occupancy decoder engine specification
+.. ============================================================================
+
+=====================================================
+ocd_engine: Octree Occupancy Decoder Engine
+=====================================================
+
+1. Description
+==============
+
+``ocd_engine`` decodes the child occupancy of octree nodes for one slice of
+a point-cloud stream. Occupied nodes arrive in Morton order on the node port,
+the slice's arithmetic-coded bitstream arrives on a 64-bit AXI4-Stream port,
+and each node leaves with its 8-bit child occupancy on the occupancy port.
+One bin is decoded in every core cycle, so a node takes eight cycles and the
+engine sustains 106.25 M nodes/s at 850 MHz.
+
+The chip carries four engines. Each decodes its own slice, and a child-node
+generator outside the engine turns every occupancy into the nodes of the next
+depth and feeds them back to the node port.
+
+The block is implemented flat in ASAP7. It holds 24 SRAM macros and about
+50,000 standard cells. The sizing parameter ``LOOKAHEAD`` (section 9.6) is
+the number of nodes in flight in the decode pipeline.
+
+1.1 Terms
+---------
+
+The following terms are used throughout.
+
+============== ================================================================
+Term           Meaning
+============== ================================================================
+node           an occupied octree node, given by its depth and Morton code
+bin            one decoded binary symbol, the occupancy bit of one child
+lane           the context state of one child position (0 to 7)
+pattern        the 9-bit neighbour pattern of one child position of one node
+reduced        the 6-bit context that the context map gives for a pattern
+context
+slice          one run of the engine from a start command to completion
+cube           32 x 32 x 32 nodes of one depth, keyed by ``{depth, morton[35:15]}``
+brick          4 x 4 x 2 nodes, the 32 Morton-consecutive nodes of one atlas word
+============== ================================================================
+
+2. Ports
+========
+
+Every input is registered at the port. Every output comes from a register,
+and a valid or ready output also passes one AND gate with its domain's
+synchronized reset, so it is low while that domain is in reset.
+
+The ports are listed below by interface.
+
+======================= ===== ====== ============================================
+Port                    Dir   Width  Function
+======================= ===== ====== ============================================
+``clk``                 in    1      core clock, 850 MHz
+``axi_phase``           in    1      high in the ``clk`` cycle before each rising
+                                     edge of the chip's 425 MHz clock
+``rst_n``               in    1      core domain reset, active low
+``axil_rst_n``          in    1      AXI domain reset, active low
+``bs_tdata``            in    64     bitstream data, byte 0 in bits 7:0
+``bs_tkeep``            in    8      byte qualifiers, read on the last beat only
+``bs_tlast``            in    1      last beat of the slice's bitstream
+``bs_tvalid``           in    1      beat valid
+``bs_tready``           out   1      beat accepted
+``node_data``           in    40     ``{depth[3:0], morton[35:0]}``
+``node_valid``          in    1      node valid
+``node_ready``          out   1      node accepted
+``occ_data``            out   44     ``{morton[35:0], occupancy[7:0]}``
+``occ_valid``           out   1      occupancy valid
+``occ_ready``           in    1      occupancy accepted
+``axil_awaddr``         in    12     write address
+``axil_awvalid``        in    1      write address valid
+``axil_awready``        out   1      write address accepted
+``axil_wdata``          in    32     write data
+``axil_wstrb``          in    4      write byte strobes
+``axil_wvalid``         in    1      write data valid
+``axil_wready``         out   1      write data accepted
+``axil_bresp``          out   2      write response (OKAY 0, SLVERR 2)
+``axil_bvalid``         out   1      write response valid
+``axil_bready``         in    1      write response accepted
+``axil_araddr``         in    12     read address
+``axil_arvalid``        in    1      read address valid
+``axil_arready``        out   1      read address accepted
+``axil_rdata``          out   32     read data
+``axil_rresp``          out   2      read response (OKAY 0, SLVERR 2)
+``axil_rvalid``         out   1      read data valid
+``axil_rready``         in    1      read data accepted
+``scan_en``             in    1      scan shift enable
+``test_mode``           in    1      test mode, opens every clock gate
+``scan_in``             in    8      scan chain inputs
+``scan_out``            out   8      scan chain outputs
+======================= ===== ====== ============================================
+
+A transfer on a valid/ready port takes place at a rising edge of its clock
+with both signals high. The node, bitstream and occupancy ports are on
+``clk``, the AXI4-Lite port on ``axi_clk`` (section 3.2). The scan ports are
+tied off in the RTL and connected when the chains are stitched in the layout.
+
+3. Clocks, Modes and Resets
+===========================
+
+3.1 Clocks
+----------
+
+The block has one clock input. The AXI clock is derived from it inside the
+block.
+
+========== =========================================== ======== ======
+Clock      Source                                      Period   Mode
+========== =========================================== ======== ======
+``clk``    port ``clk``                                1,176 ps func
+``axi_clk`` divider clock gate output, divide by 2      2,352 ps func
+``scan_clk`` port ``clk``                              10 ns    shift
+========== =========================================== ======== ======
+
+3.2 AXI clock divider
+---------------------
+
+The divider is one integrated clock gate driven by ``clk``. Its enable is a
+register that loads ``~axi_phase & ~enable`` at every rising edge of
+``clk``. With ``axi_phase`` high in the cycle that ends at chip AXI edge E0,
+the register samples ``axi_phase`` low at E-1 and enables the gate for the
+pulse at E0, so ``axi_clk`` rises at E0, E2, E4 in step with the chip's AXI
+fabric. The ``& ~enable`` term stops the gate from passing two consecutive
+pulses whatever ``axi_phase`` does. A wrong phase corrects itself within two
+cycles of a well-formed ``axi_phase``.
+
+The gated clock rises on alternate ``clk`` rising edges and stays high for
+half a ``clk`` period (``-edges {1 2 5}``). The gate's test enable is
+``test_mode``. The divider register has no reset.
+
+``axi_phase`` misuse has the following outcome.
+
+=========================== =================================================
+``axi_phase``               ``axi_clk``
+=========================== =================================================
+alternates, as specified    425 MHz, aligned with the chip's AXI clock
+held low                    425 MHz, phase set by the divider's start state
+held high                   stopped
+high in two cycles in a row the pulse after the first high cycle is dropped
+=========================== =================================================
+
+3.3 Modes
+---------
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift``,
+``test_mode`` and ``scan_en`` are 1, every clock gate is open, and every
+register but the reset synchronizers shifts on ``scan_clk``.
+
+3.4 Resets
+----------
+
+Each clock domain has its own active-low reset. Each reset input feeds a
+two-register synchronizer in its own domain, without asynchronous clear, so
+that both assertion and release take effect on a clock edge. Every other
+register of the domain resets synchronously from the synchronizer's second
+register, and so do the gates on the valid and ready outputs. A reset that
+arrives asynchronously therefore never reaches a running neighbour or the
+other domain between clock edges.
+
+A reset must be held low for at least **8** ``clk`` cycles with ``clk`` and
+``axi_phase`` running. This covers two cycles of the synchronizer, the
+synchronous reset edge, one full ``axi_clk`` cycle for the core's reset state
+to reach the AXI domain (two ``clk`` cycles), and the AXI synchronizer at
+two ``axi_clk`` cycles. The domain is in reset from the third rising edge of
+its clock after the reset input falls, until the second rising edge after it
+rises.
+
+The effect of each reset alone is listed below.
+
+=============== ===============================================================
+Reset           Effect
+=============== ===============================================================
+``rst_n``       clears the atlas, the window, the decoder, the output queue,
+                the slice state and the counters. Any slice under way is
+                abandoned. ``node_ready``, ``bs_tready`` and ``occ_valid`` are
+                low. Table contents are kept. A table initialization under
+                way stops.
+``axil_rst_n``  clears the AXI register file and drops any pending AXI
+                response. ``axil_awready``, ``axil_wready``,
+                ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low.
+                A slice under way continues.
+=============== ===============================================================
+
+While the core is in reset, the AXI port holds ``axil_awready`` and
+``axil_arready`` low for every core-domain address (section 4.2). A
+core-domain access that the port has accepted and not answered when the core
+enters reset completes with SLVERR. AXI-domain registers stay accessible.
+
+4. Slice Operation and Registers
+================================
+
+4.1 Operation
+-------------
+
+Software prepares a slice by writing ``SLICE_CFG`` and ``SLICE_COUNT``, sets
+the tables with ``CONTROL.init`` or table accesses, and starts it with
+``CONTROL.start``. The slice then decodes every node of depths
+``first_depth`` to ``last_depth``. The nodes of ``first_depth`` are
+``SLICE_COUNT`` nodes given by the host (one root node for a whole tree).
+The nodes of every later depth are the children of the previous depth's
+occupancies, returned in the same order by the child-node generator.
+
+The expected node count of depth d+1 is the sum of the popcounts of the
+occupancies of depth d. It is final once every node of depth d has been
+decoded. The slice completes when every node of ``last_depth`` has been
+decoded, or when a depth's final expected count is zero. ``STATUS.busy``
+then falls, ``STATUS.done`` is set, and no further node is accepted until
+the next start.
+
+The tables keep their contents between slices. Software normally
+initializes them before each slice.
+
+4.2 Register map
+----------------
+
+Registers are 32 bits wide and word aligned. Write strobes are honoured on
+AXI-domain read/write registers and ignored on command registers. An access
+to an address not listed completes with SLVERR and reads 0.
+
+AXI-domain registers are listed first.
+
+========= =============== ==== =============================================
+Address   Name            Type Fields
+========= =============== ==== =============================================
+0x000     ``ID``          RO   0x0CD0_0100
+0x004     ``SCRATCH``     RW   any value, reset 0
+0x008     ``RESET_STATE`` RO   bit 0: core domain in reset
+0x020     ``SLICE_CFG``   RW   [3:0] first_depth, [7:4] last_depth, reset 0
+0x024     ``SLICE_COUNT`` RW   node count of first_depth, reset 1
+0x028     ``TABLE_ADDR``  RW   [6:0] row, [9:7] lane, [12] table
+                               (0 context map, 1 probability), reset 0
+0x02C     ``TABLE_DATA_LO`` RW bits 31:0 of the table word
+0x030     ``TABLE_DATA_HI`` RW bits 63:32 of the table word
+========= =============== ==== =============================================
+
+Core-domain registers follow. The port refuses them while the core is in
+reset (section 3.4).
+
+========= =============== ==== =============================================
+Address   Name            Type Fields
+========= =============== ==== =============================================
+0x040     ``CONTROL``     WO   bit 0 start, bit 1 init; reads 0
+0x044     ``STATUS``      RO   bit 0 busy, bit 1 done, bit 2 init_busy,
+                               bit 3 underrun, bit 4 node_error,
+                               [11:8] current depth
+0x048     ``TABLE_CMD``   WO   bit 0: 1 write, 0 read; reads 0
+0x050     ``NODE_COUNT``  RO   nodes decoded since the last start
+0x054     ``CYCLE_COUNT`` RO   ``clk`` cycles with busy high since the last start
+0x058     ``IDLE_COUNT``  RO   cycles with busy high and no bin decoded
+0x05C     ``STALL_COUNT`` RO   cycles with ``occ_valid`` high and ``occ_ready`` low
+========= =============== ==== =============================================
+
+``done``, ``underrun`` and ``node_error`` are cleared by a start. The
+counters are cleared by a start and saturate at 0xFFFF_FFFF.
+
+4.3 Commands and their outcome
+------------------------------
+
+Each command is a write. Its B response is sent when the command has taken
+effect in the core.
+
+=========================== ============================ ======================
+Command                     Refused (SLVERR, no effect)  Effect
+=========================== ============================ ======================
+``CONTROL.start``           busy or init_busy            new slice (4.1)
+``CONTROL.init``            busy or init_busy            every table entry to
+                                                         its initial value
+                                                         (8.3), 128 cycles
+``TABLE_CMD`` write         busy or init_busy            ``TABLE_DATA`` to the
+                                                         row at ``TABLE_ADDR``
+``TABLE_CMD`` read          busy or init_busy            the row to
+                                                         ``TABLE_DATA``
+=========================== ============================ ======================
+
+A write of both start and init in one command is refused. Writes to
+``CONTROL`` with neither bit set complete with OKAY and do nothing. Table
+access is refused during a slice, so only the lanes write the tables then. A
+probability table row is 64 bits, probability k in bits 16k+15:16k. A
+context map row is four 16-bit entries, entry e in bits 16e+15:16e. The
+probability table has 64 rows, so row bit 6 is ignored there.
+
+The port takes one transaction at a time. A write is accepted when both
+``axil_awvalid`` and ``axil_wvalid`` are high, with ``axil_awready`` and
+``axil_wready`` high in the same cycle. A read is accepted by
+``axil_arready``, and its data follows in a later cycle. When a read and a
+write are both waiting, the read is taken first. The order of accesses is
+therefore the order in which the port accepts them.
+
+5. Bitstream Input
+==================
+
+The bitstream of a slice is a sequence of bytes. Byte k of a beat is
+``bs_tdata[8k+7:8k]``, bytes are taken in order k = 0 to 7, and the bits of a
+byte are taken from bit 7 down to bit 0. On a beat with ``bs_tlast`` high,
+``bs_tkeep`` gives the number of bytes: the beat supplies popcount(tkeep)
+bytes, taken from byte 0 upward. On other beats ``bs_tkeep`` is ignored and
+all eight bytes are taken. A last beat with ``bs_tkeep = 0`` supplies no
+bytes.
+
+The first beat accepted after a start begins the slice's bitstream. After the
+beat with ``bs_tlast``, the bit window fills with zeros. If the decoder
+consumes more bits than the slice supplied, ``STATUS.underrun`` is set and
+decoding goes on with zeros. When a slice completes before its last beat
+arrives, the engine accepts and discards beats up to and including the one
+with ``bs_tlast``. ``bs_tready`` is low in reset, while no slice is active
+and no discard is due, and whenever the window and its input buffer are
+full.
+
+6. Node Input, Cubes and the Atlas
+==================================
+
+6.1 Node stream
+---------------
+
+A node is ``{depth[3:0], morton[35:0]}``. Morton bit 3k is x bit k, bit 3k+1
+is y bit k and bit 3k+2 is z bit k. At depth d only bits 3d-1:0 can be
+nonzero. Depth 0 is the root, Morton code 0. The children of node (m, d) are
+(8m + i, d+1) for the set bits i of its occupancy. Child index i has x in
+bit 0, y in bit 1 and z in bit 2.
+
+Nodes must arrive in decode order: depth by depth from ``first_depth``, and
+in rising Morton order within a depth. ``STATUS.node_error`` is set when a
+node's depth is not the depth being received, or its Morton code does not
+rise. Such a node is still decoded, and the slice's occupancies are then
+undefined until the next start.
+
+6.2 Cubes
+---------
+
+A cube holds the nodes of one depth that share ``morton[35:15]``. At depths
+0 to 5 a whole depth is one cube. Within a cube, node (x, y, z) has local
+coordinates x[4:0], y[4:0], z[4:0] and local code ``morton[14:0]``.
+
+A cube is closed when either of these holds:
+
+1. The node in the input register has another cube key.
+2. Every node of the previous depth has been decoded (or this is the first
+   depth), and the nodes received at this depth equal the final expected
+   count.
+
+The engine never needs ``occ_ready`` to close a cube. The child-node
+generator must hold its children while ``node_ready`` is low.
+
+6.3 Atlas buffers and banks
+---------------------------
+
+The atlas holds one occupancy bit for every node of a cube, in one of two
+cube buffers. A buffer is four banks of 256 words of 32 bits. One word holds
+the 32 nodes of a brick, with the node's bit at index ``morton[4:0]``.
+A brick has coordinates bx = x[4:2], by = y[4:2] and bz = z[4:1]. Its bank
+is ``{y[2], x[2]}`` (``{morton[7], morton[6]}``) and its address within the
+bank is ``{morton[14:8], morton[5]}``. Banks 0 to 3 hold buffer 0 and banks
+4 to 7 buffer 1.
+
+The 27-node neighbourhood of any node spans at most two bricks along each
+axis. The two x bricks differ in bx[0] and the two y bricks in by[0], so
+they lie in four different banks, and each bank is read twice, once for
+each z brick.
+
+A 1,024-bit summary per buffer marks the words that have been written since
+the buffer was taken. A word whose summary bit is clear reads as zero, so a
+buffer is never cleared in the SRAM.
+
+6.4 Loader and walker
+---------------------
+
+The loader takes one node per cycle from the input register into the cube
+being loaded. It collects the bits of one word in a collect register and
+writes the word when the next node falls in another word or the cube
+closes. Reads of that word take the collect register. The loader's writes
+and the fetch's reads share the single-port banks, and the fetch has
+priority.
+
+The walker issues the nodes of a cube in order. A node (x, y, z) is walked
+once the loader has received a node of the same cube with local code at
+least that of (min(x+1, 31), min(y+1, 31), min(z+1, 31)), or the cube is
+closed. Every neighbour of the node lies at or before that code in Morton
+order, so its bits are then known. The walker therefore follows the loader
+inside the cube being loaded, and the load of the next cube overlaps the
+decode of this one.
+
+A buffer is free once the last node of its cube has been fetched. A new
+cube starts loading only into a free buffer.
+
+6.5 Neighbourhood
+-----------------
+
+The neighbourhood of node (x, y, z) is the set of bits n(dx, dy, dz), dx, dy,
+dz in {-1, 0, 1}, each set when node (x+dx, y+dy, z+dz) has been received
+at this depth and lies in the same cube. Neighbours outside the cube read
+as unoccupied. In the interface between units, bit (dz+1)*9 + (dy+1)*3 +
+(dx+1) of a 27-bit vector holds n(dx, dy, dz).
+
+7. Patterns
+===========
+
+Child i = {cz, cy, cx} of a node looks outward along each axis, with sx = +1
+if cx is 1 and -1 otherwise, and sy, sz alike. Its pattern is built from
+the parent's neighbourhood as below.
+
+======= =====================================================
+Bit     Value
+======= =====================================================
+8       n(sx, sy, sz), corner
+7       n(sx, sy, 0), edge xy
+6       n(sx, 0, sz), edge xz
+5       n(0, sy, sz), edge yz
+4       n(sx, 0, 0), face x
+3       n(0, sy, 0), face y
+2       n(0, 0, sz), face z
+1:0     n(-sx, 0, 0) + n(0, -sy, 0) + n(0, 0, -sz), faces behind
+======= =====================================================
+
+The context map row of the pattern is ``pattern[8:2]`` and its entry is
+``pattern[1:0]``.
+
+8. Arithmetic Decoding and Adaptation
+=====================================
+
+8.1 Decoder state and range split
+---------------------------------
+
+The decoder holds a 9-bit range R (256 to 510) and a 9-bit offset V (V < R).
+At a start, R = 510 and V takes the first nine bits of the bitstream.
+
+A bin is decoded with a 16-bit probability p, the probability that the bin
+is 1 in units of 2^-16.
+
+1. mps = p[15]. The LPS probability field is l = mps ? ~p[14:0] : p[14:0].
+2. q = l[14:10] and r = R[7:5].
+3. rLPS = ((2r + 17) x (2q + 1)) >> 3, a table of 32 x 8 entries from 2 to
+   244.
+4. rMPS = R - rLPS. If V < rMPS, the bin is mps and R = rMPS. Otherwise the
+   bin is ~mps, V = V - rMPS and R = rLPS.
+5. Renormalization: s is the number of left shifts that bring R to 256 or
+   more (0 to 7). R = R << s and V = (V << s) | the next s bits of the
+   stream.
+
+The decoder consumes 9 + the sum of s over all bins. The range split, the
+compare and the renormalization close in one cycle.
+
+8.2 Bin order and probability selection
+---------------------------------------
+
+The bins of a node are decoded in child order 0 to 7, one per cycle, and
+the bins of consecutive nodes follow without a gap when the pipeline is
+full. Bin i of a node uses the context state of lane i. Its 64-bit
+probability word is the row of the reduced context c that the context map
+gives for the node's lane-i pattern, and the probability is word bits
+16k+15:16k with k = {bit(i-4), bit(i-2)}, the node's own bins decoded two
+and four bins earlier. A sibling with a negative index reads as 0.
+
+8.3 Adaptation
+--------------
+
+One cycle after bin i is decoded, lane i writes back its probability and
+its map entry.
+
+The probability is updated with a fixed rate:
+
+- bin 1: p' = p + ((65535 - p) >> 4)
+- bin 0: p' = p - (p >> 4)
+
+The map entry is ``{c[5:0], a[9:0]}``, a reduced context c and an adaptation
+state a. With t = a'[9:4]:
+
+- bin 1: a' = a + ((1023 - a) >> 3)
+- bin 0: a' = a - (a >> 3)
+- c' = c + 1 if t > c + 1, c - 1 if t + 1 < c, and c otherwise.
+
+The reduced context of a pattern therefore follows the frequency of ones
+that the pattern has shown, one step per bin, with a dead band of one.
+
+Initialization (``CONTROL.init``) sets every probability to 0x8000 and the
+map entry of every pattern P to ``{P[8:3], 10'd512}``.
+
+8.4 Bit window
+--------------
+
+A node starts its first bin only when the bit window holds at least 56
+unread bits, or the beat with ``bs_tlast`` has been received. A node never
+consumes more than 56 bits, so it never waits for bits once started.
+
+9. Decode Pipeline
+==================
+
+9.1 Slots
+---------
+
+The lookahead window has ``LOOKAHEAD`` slots, one for each node in flight.
+The walker may issue a node only when a slot is free and the output queue
+has an entry that no node in flight has reserved. The slot is taken in the
+cycle in which the walker issues the node and freed at the end of the
+cycle of the node's last table write. For each lane a slot holds the
+pattern, the map entry and the 64-bit probability word.
+
+9.2 Timing of one node
+----------------------
+
+Cycles are counted from the walker's issue of node N in cycle I. The atlas
+registers the neighbourhood at the end of cycle I+3 and the pattern former
+registers the patterns at the end of I+4, so the window has them in cycle
+P = I+5. The first bin of N is decoded in cycle B, bin i in cycle B+i, and
+lane i writes in cycle B+i+1. A read issued in cycle t returns its data in
+cycle t+1.
+
+For each lane i, the window performs the steps below.
+
+1. Map read of row ``pattern[8:2]``, in the first cycle at or after P in
+   which lane i does not write and no older slot claims the lane's map read
+   port. The entry is selected in the cycle of the data.
+2. Probability read of row c, in the first cycle at least two cycles after
+   the map read in which lane i does not write and no older request claims
+   the lane's probability read port. One read result serves every slot that
+   waits for the same row.
+3. Staging: the lane's staged word takes N's word at the end of the first
+   cycle at or after B(N-1)+i+1 in which N's word is available, including
+   the cycle in which its read data arrives.
+
+B is the first cycle, at or after B(N-1)+8, by whose start all eight first
+probability reads of N have returned, and in which the bit window condition
+of section 8.4 holds. The decoder uses the staged word of lane i in cycle
+B+i.
+
+The table below gives the cycles of a node that finds the engine idle,
+counted from its handshake on the node port in cycle 0.
+
+======= =====================================================
+Cycle   Step
+======= =====================================================
+0       handshake on the node port
+1       input register, cube close, walker issue (I = 1)
+2 to 4  neighbourhood fetch, two reads per bank, and assembly
+5       pattern former
+6       map reads, all lanes (P = 6)
+7       entry select
+8       probability reads
+9       probability data, staged
+10-17   bins 0 to 7 (B = 10)
+18      ``occ_valid`` high; lane 7 writes
+======= =====================================================
+
+The latency from the handshake, or from the close of the node's cube if
+later, to ``occ_valid`` is therefore 18 cycles for a node that finds the
+engine idle, and the slot life from I to the last write is 18 cycles.
+
+9.3 Forwarding rules
+--------------------
+
+Every decoded bin updates its probability and map entry before any later bin
+reads them. The window keeps this order with three rules, applied in lane i
+in every cycle w in which lane i writes. A copy means a younger slot's
+entry or word, the staged word, or read data that arrives in cycle w.
+
+1. A copy of the written map row takes the written 16-bit entry.
+2. A copy of the written probability row takes the written 16-bit
+   probability.
+3. If the write changed the pattern's reduced context, every younger slot
+   with that pattern in lane i whose probability read has been issued reads
+   its word again, from the new row. The read is issued like a first read,
+   and its data also replaces the staged word if that belongs to the slot.
+
+A slot whose probability read has not been issued takes the new context by
+rule 1 and reads the new row. A lane's next bin comes at least seven cycles
+after its write, so a repeated read fits in the gap and the bin sequence
+never waits for it.
+
+Each lane reads only in cycles in which it does not write. The register
+file models return X for a read of a row written in the same cycle, so any
+reliance on that case shows in simulation.
+
+9.4 Throughput
+--------------
+
+A slot lives 18 cycles from issue to last write and a node takes eight
+cycles of bins. With ``LOOKAHEAD`` = 2, two nodes share 18 cycles, so a node
+takes nine cycles. With three or more slots a node takes eight cycles, and
+the bins of consecutive nodes follow without a gap. In that steady state the
+map and probability reads of node N+1 fall between the writes of node N in
+lanes 3 to 7, so forwarding over one node is the common case, and forwarding
+over two nodes occurs in lane 7.
+
+9.5 Output queue
+----------------
+
+The output queue has max(4, ``LOOKAHEAD``) entries. An entry is reserved at
+the walker's issue and written at the end of the cycle of bin 7, and
+``occ_valid`` rises in the next cycle. Occupancies leave in decode order.
+
+9.6 Sizing
+----------
+
+``LOOKAHEAD`` is a parameter of ``ocd_engine`` from 3 to 6. Two is accepted
+by the RTL but costs one cycle per node. The value is chosen from the cell
+count of trial synthesis.
+
+10. Latency and Throughput
+==========================
+
+The bounds below are met with inputs always valid and outputs always ready.
+
+=========================================== ============
+Figure                                      Bound
+=========================================== ============
+latency from handshake or cube close        18 cycles
+cycles per node, sustained, LOOKAHEAD >= 3  8
+cycles per node, LOOKAHEAD = 2              9
+=========================================== ============
+
+A slice that starts at the root passes through depths with fewer nodes than
+the pipeline holds. Each such depth waits for its parents' occupancies to
+leave and return, so the first depths of a whole tree take longer than eight
+cycles per node.
+
+11. Units
+=========
+
+11.1 Modules
+------------
+
+The engine is built from the modules below, one per file in ``rtl/``.
+
+======================= =========================================================
+Module                  Function
+======================= =========================================================
+``ocd_engine``          top level, ports, reset synchronizers, divider
+``bitstream_frontend``  input register, skid buffer, byte packing, discard
+``arith_decoder``       bit window, range split, renormalization
+``neighbor_atlas``      node input, loader, cube buffers, walker, fetch, slice
+                        progress
+``pattern_former``      eight 9-bit patterns per node
+``lookahead_window``    slots, prefetch, staging, forwarding; holds the lanes
+                        and the decoder
+``bin_lane``            one lane's tables, adaptation and write-back
+``axil_regs``           AXI4-Lite port, register file, commands, counters
+``occupancy_output``    output queue and its reservations
+``clock_gate``          wrapper of the kit's integrated clock gate
+``clock_divider``       AXI clock divider (section 3.2)
+``reset_sync``          two-register reset synchronizer
+``atlas_bank_ram``      wrapper of ``fakeram7_256x32``
+``context_map_ram``     wrapper of ``fakeregfile_128x64``
+``prob_state_ram``      wrapper of ``fakeregfile_64x64``
+======================= =========================================================
+
+11.2 Signals between units
+--------------------------
+
+All signals below are on ``clk``. ``core_reset`` is the active-high output
+of the core reset synchronizer, and every core register resets
+synchronously from it. Pulses last one cycle.
+
+=========================== ==================== ==================================
+Signal                      From, to             Meaning
+=========================== ==================== ==================================
+``slice_start``             regs to all          start pulse, with the three below
+``slice_first_depth[3:0]``  regs                 ``SLICE_CFG`` first_depth
+``slice_last_depth[3:0]``   regs                 ``SLICE_CFG`` last_depth
+``slice_first_count[31:0]`` regs                 ``SLICE_COUNT``
+``slice_active``            atlas                high from start to completion
+``slice_done``              atlas                pulse at completion
+``node_error``              atlas                sticky until the next start
+``current_depth[3:0]``      atlas                depth being received
+``issue_allowed``           top to atlas         ``slot_available & credit_available``
+``walk_issue``              atlas to window, out walker issues a node (cycle I)
+``slot_available``          window               a slot is free
+``credit_available``        output               an unreserved queue entry exists
+``nbr_valid``               atlas to patterns    neighbourhood valid (cycle I+4)
+``nbr_morton[35:0]``        atlas                the node's Morton code
+``nbr_depth[3:0]``          atlas                the node's depth
+``nbr_bits[26:0]``          atlas                neighbourhood (section 6.5)
+``pat_valid``               patterns to window   patterns valid (cycle I+5)
+``pat_morton[35:0]``        patterns             the node's Morton code
+``pat_depth[3:0]``          patterns             the node's depth
+``pat_patterns[71:0]``      patterns             lane i in bits 9i+8:9i
+``word_valid``              frontend to window   a bitstream word is offered
+``word_data[63:0]``         frontend             stream bits, first bit in bit 63
+``word_bits[6:0]``          frontend             valid bits from bit 63 down, 0-64
+``word_last``               frontend             the word ends the bitstream
+``word_ready``              window to frontend   the word is taken
+``done_valid``              window to output,    high in cycle B+7 of a node
+                            atlas, regs
+``done_morton[35:0]``       window               the node's Morton code
+``done_depth[3:0]``         window               the node's depth
+``done_occupancy[7:0]``     window               bins 0 to 7; bit 7 is decided in
+                                                 the same cycle
+``bin_active``              window to regs       a bin is decoded in this cycle
+``underrun``                window to regs       sticky until the next start
+``table_init_start``        regs to window       initialization pulse
+``table_init_busy``         window to regs       initialization under way
+``table_req``               regs to window       table access pulse, with the five
+                                                 below
+``table_write``             regs                 1 write, 0 read
+``table_lane[2:0]``         regs                 lane
+``table_select``            regs                 0 context map, 1 probability
+``table_row[6:0]``          regs                 row
+``table_wdata[63:0]``       regs                 write data
+``table_done``              window to regs       pulse when the access is complete
+``table_rdata[63:0]``       window               read data, valid with table_done
+``occ_stall``               output to regs       ``occ_valid & ~occ_ready``
+=========================== ==================== ==================================
+
+The window accepts a table access only while no slice is active and no
+initialization is under way, and answers it within 8 cycles.
