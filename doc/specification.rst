@@ -109,13 +109,13 @@ tied off in the RTL and connected when the chains are stitched in the layout.
 The block has one clock input. The AXI clock is derived from it inside the
 block.
 
-========== =========================================== ======== ======
-Clock      Source                                      Period   Mode
-========== =========================================== ======== ======
-``clk``    port ``clk``                                1,176 ps func
-``axi_clk`` divider clock gate output, divide by 2      2,352 ps func
-``scan_clk`` port ``clk``                              10 ns    shift
-========== =========================================== ======== ======
+============ =========================================== ======== ======
+Clock        Source                                      Period   Mode
+============ =========================================== ======== ======
+``clk``      port ``clk``                                1,176 ps func
+``axi_clk``  divider clock gate output, divide by 2      2,352 ps func
+``scan_clk`` port ``clk``                                10 ns    shift
+============ =========================================== ======== ======
 
 3.2 AXI clock divider
 ---------------------
@@ -224,19 +224,19 @@ to an address not listed completes with SLVERR and reads 0.
 
 AXI-domain registers are listed first.
 
-========= =============== ==== =============================================
-Address   Name            Type Fields
-========= =============== ==== =============================================
-0x000     ``ID``          RO   0x0CD0_0100
-0x004     ``SCRATCH``     RW   any value, reset 0
-0x008     ``RESET_STATE`` RO   bit 0: core domain in reset
-0x020     ``SLICE_CFG``   RW   [3:0] first_depth, [7:4] last_depth, reset 0
-0x024     ``SLICE_COUNT`` RW   node count of first_depth, reset 1
-0x028     ``TABLE_ADDR``  RW   [6:0] row, [9:7] lane, [12] table
-                               (0 context map, 1 probability), reset 0
-0x02C     ``TABLE_DATA_LO`` RW bits 31:0 of the table word
-0x030     ``TABLE_DATA_HI`` RW bits 63:32 of the table word
-========= =============== ==== =============================================
+========= ================= ==== =============================================
+Address   Name              Type Fields
+========= ================= ==== =============================================
+0x000     ``ID``            RO   0x0CD0_0100
+0x004     ``SCRATCH``       RW   any value, reset 0
+0x008     ``RESET_STATE``   RO   bit 0: core domain in reset
+0x020     ``SLICE_CFG``     RW   [3:0] first_depth, [7:4] last_depth, reset 0
+0x024     ``SLICE_COUNT``   RW   node count of first_depth, reset 1
+0x028     ``TABLE_ADDR``    RW   [6:0] row, [9:7] lane, [12] table
+                                 (0 context map, 1 probability), reset 0
+0x02C     ``TABLE_DATA_LO`` RW   bits 31:0 of the table word
+0x030     ``TABLE_DATA_HI`` RW   bits 63:32 of the table word
+========= ================= ==== =============================================
 
 Core-domain registers follow. The port refuses them while the core is in
 reset (section 3.4).
@@ -384,8 +384,20 @@ order, so its bits are then known. The walker therefore follows the loader
 inside the cube being loaded, and the load of the next cube overlaps the
 decode of this one.
 
-A buffer is free once the last node of its cube has been fetched. A new
-cube starts loading only into a free buffer.
+A buffer is free once the last node of its cube has been fetched. Every
+word that the loader completes passes through a word queue of 16 entries,
+which writes one word per cycle into the banks of its cube's buffer when the
+fetch leaves the bank free. A new cube takes a free buffer if there is one.
+Otherwise it may start loading into the queue while both buffers are busy,
+and its words wait there until a buffer is free. The loader stalls when the
+queue is full. A node is walked only when every word up to that of its walk
+code has left the queue or is in the collect register.
+
+The queue is sized by the cycle model of section 10.1. Without it, a large
+cube, then a one-node cube, then a cube whose first node is local
+(3, 3, 3) followed by the nodes with local codes 64 to 447 leaves the
+decoder idle for about 360 cycles, because the third cube can start loading
+only when the first buffer frees and its first node waits for code 448.
 
 6.5 Neighbourhood
 -----------------
@@ -616,6 +628,33 @@ A slice that starts at the root passes through depths with fewer nodes than
 the pipeline holds. Each such depth waits for its parents' occupancies to
 leave and return, so the first depths of a whole tree take longer than eight
 cycles per node.
+
+10.1 Cycle model
+----------------
+
+The cycle model (``model/cycle_model.py``) follows the loader, the two
+buffers, the word queue, the walk rule, the slots and the bin schedule, one
+node per cycle at the node port and two cycles of feedback through the
+child-node generator. It leaves out bank conflicts between the loader and the
+fetch, the bit window and the output queue. Its results on a lidar-like scene
+of 53,782 nodes (depths 6 to 8) and on the case of section 6.4 are listed
+below, with ``LOOKAHEAD`` = 4.
+
+============= =============== =================== =====================
+Queue words   Drain per cycle Idle cycles, lidar  Idle cycles, case 6.4
+============= =============== =================== =====================
+0             none            558                 355
+16            1               300                 0
+32            1               309                 0
+64            1               500                 0
+16            4               300                 0
+============= =============== =================== =====================
+
+A deeper queue drains longer before the walker can use its words, so 16
+entries are kept. The remaining idle cycles fall inside cubes, at nodes whose
+walk code lies far ahead in Morton order (for example local x = 15, where
+x + 1 sets the top coordinate bit). The loader can then be at most one cube
+and one queue ahead of the walker, which is not always enough.
 
 11. Units
 =========

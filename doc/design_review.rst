@@ -1,0 +1,87 @@
+.. ============================================================================
+.. design_review.rst
+.. Design review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+ocd_engine: Design Review
+=========================
+
+1. Method
+=========
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each worked concrete cases through it and
+reported faults that a case shows. A second review of the plan added four
+cases later. The plan was fixed after each review. Every row below names the
+test or run that must show the fix holds, and its state in the project.
+
+2. First Review
+===============
+
+The findings of the first review are listed below. H is high severity, M
+medium.
+
+===== ==== ========================================== ====================================== ==============================
+Row   Sev. Failing case                               Fix                                    Covered by
+===== ==== ========================================== ====================================== ==============================
+DR-1  H    Two nodes in a row with one context in     Staging lane by lane after the         Window model check (section
+           lane 7: the next node's word was staged    previous node's bin in that lane, and  9.7 of the specification),
+           before the previous node wrote it.         forwarding covers the staged word.     bench run ``hazards``,
+                                                                                             hazard coverage
+DR-2  H    Root with children A and B: the count      The count rule applies only once every bench run ``tree`` (two-child
+           rule closed depth 2 after A's child, and   node of the previous depth has been    root case)
+           B's child, a neighbour, came later.        decoded.
+DR-3  H    A one-node cube, then a 100-node cube:     The walker follows the loader inside   bench run ``workload``,
+           the second cube waited to close, about     the loading cube.                      ``FIGURE cycles_per_node``
+           93 idle cycles.
+DR-4  H    LOOKAHEAD = 2 chosen by cell count gives   Slot life derived as 18 cycles; the    ``make sim-lookahead``
+           nine cycles per node.                      value is chosen within 3 to 6.         (LOOKAHEAD 2 and 3)
+DR-5  H    The AXI clock phase depended on a reset    ``axi_phase`` enables the divider      bench run ``phase``, sign-off
+           release and on scan, so AXI inputs had     gate, and the divider has no reset     timing of the AXI ports
+           -64 ps of slack.                           (see also row SR-1).
+DR-6  H    A table write accepted during a core       Core-domain addresses are held off     bench run ``resets``
+           reset was lost.                            during a core reset, and an access
+                                                      under way ends with SLVERR.
+DR-7  H    A lane read a row in the cycle in which    Lanes read only in cycles without a    register-file models return X,
+           it was written.                            write; forwarding compares rows.       window model check
+DR-8  H    The latency budget left out the input      Open-word reads from the collect       bench assertion on first nodes,
+           register and the last word's write (19     register; the budget counts from the   ``FIGURE latency_cycles``
+           cycles).                                   handshake (18).
+DR-9  H    A last beat with ``bs_tkeep = 8'h01``      Zero fill after ``bs_tlast`` and an    bench run ``tkeep``, bench run
+           hung the bit window.                       underrun status bit.                   ``underrun``
+DR-10 H    Macro clock pins on a register leaf broke  Each macro gets its own clock buffer   sign-off clock checks, the
+           the 60 ps clock slew limit.                at its pins.                           project's skew script
+DR-11 H    Insertion delay about 406 ps with RVT      LVT clock buffers, a west branch, a    the project's insertion delay
+           buffers and the planned trunk.             trunk east on M5, a 310 ps target.     script
+DR-12 H    Shift mode was untimed behind forced-open  The flow's SDC leaves ``scan_en`` and  sign-off timing in ``shift``,
+           clock gates.                               ``test_mode`` free (see row SR-3).     the scan flush simulation
+DR-13 M    Hold buffers at the 2,624 macro inputs     Macro clock pins early within the      the project's hold-buffer
+           used 7 to 9.5% of cell area.               skew limit; hold kept per macro input. share script
+DR-14 M    Power straps on M5 took a signal layer.    Straps only on M8 and M9.              the project's floorplan check,
+                                                                                             sign-off routing layers
+===== ==== ========================================== ====================================== ==============================
+
+3. Second Review
+================
+
+The cases of the second review are listed below, each checked against the
+design as it then stood.
+
+===== ==== ========================================== ====================================== ==============================
+Row   Sev. Failing case                               Fix                                    Covered by
+===== ==== ========================================== ====================================== ==============================
+SR-1  H    ``axi_phase`` registered once as the gate  The divider register loads             bench runs with the bench's own
+           enable makes ``axi_clk`` rise at E1, E3,   ``~axi_phase & ~enable``, so the gate  AXI clock (every run), run
+           half a 425 MHz period from the chip's      passes the pulse at E0 (section 3.2    ``phase``
+           AXI clock, and handshakes are lost.        of the specification).
+SR-2  H    An asynchronous reset assertion reaches    Both assertion and release pass a      bench run ``resets``, sign-off
+           ``occ_valid`` and the other domain         two-register synchronizer without      crossings
+           between clock edges.                       asynchronous clear (section 3.4).
+SR-3  H    With ``test_mode`` held at 1 in shift      The shift sign-off SDC holds only      sign-off timing in ``shift``
+           sign-off, no clock passes any clock gate,  ``scan_en`` and leaves ``test_mode``
+           so scan hold is unchecked behind gates.    free.
+SR-4  H    A large cube, a one-node cube, then a      A 16-word queue collects the next      cycle model (section 10.1 of the
+           cube starting at local (3,3,3) idles the   cube's words while both buffers are    specification), bench run
+           decoder for about 360 cycles.              busy.                                  ``small_large``
+===== ==== ========================================== ====================================== ==============================
