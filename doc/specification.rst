@@ -453,7 +453,9 @@ is 1 in units of 2^-16.
    more (0 to 7). R = R << s and V = (V << s) | the next s bits of the
    stream.
 
-The decoder consumes 9 + the sum of s over all bins. The range split, the
+The decoder consumes 9 + the sum of s over all bins, the bits read by the
+last bin's renormalization included, so a slice of n bits needs a
+bitstream of at least ceil(n / 8) bytes to decode without underrun. The range split, the
 compare and the renormalization close in one cycle.
 
 8.2 Bin order and probability selection
@@ -464,8 +466,8 @@ the bins of consecutive nodes follow without a gap when the pipeline is
 full. Bin i of a node uses the context state of lane i. Its 64-bit
 probability word is the row of the reduced context c that the context map
 gives for the node's lane-i pattern, and the probability is word bits
-16k+15:16k with k = {bit(i-4), bit(i-2)}, the node's own bins decoded two
-and four bins earlier. A sibling with a negative index reads as 0.
+16k+15:16k with k = {bit(i-4), bit(i-2)} (bit(i-4) is the high bit), the
+node's own bins decoded four and two bins earlier. A sibling with a negative index reads as 0.
 
 8.3 Adaptation
 --------------
