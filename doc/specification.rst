@@ -163,12 +163,13 @@ arrives asynchronously therefore never reaches a running neighbour or the
 other domain between clock edges.
 
 A reset must be held low for at least **8** ``clk`` cycles with ``clk`` and
-``axi_phase`` running. This covers two cycles of the synchronizer, the
-synchronous reset edge, one full ``axi_clk`` cycle for the core's reset state
-to reach the AXI domain (two ``clk`` cycles), and the AXI synchronizer at
-two ``axi_clk`` cycles. The domain is in reset from the third rising edge of
-its clock after the reset input falls, until the second rising edge after it
-rises.
+``axi_phase`` running. The AXI reset is the slower of the two. Its input
+must be sampled at two rising edges of ``axi_clk`` before the domain resets
+at a third, which takes at most six ``clk`` cycles, and the core's reset
+state reaches the AXI domain at the first ``axi_clk`` edge after the core is
+in reset, at most five ``clk`` cycles after ``rst_n`` falls. The domain is
+in reset from the third rising edge of its clock after the reset input
+falls, until the second rising edge after it rises.
 
 The effect of each reset alone is listed below.
 

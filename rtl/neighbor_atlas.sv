@@ -1,0 +1,970 @@
+// ============================================================================
+// neighbor_atlas.sv
+// Node input, cube buffers, walker and neighbourhood fetch
+// ============================================================================
+
+module neighbor_atlas (
+  input  logic        clk,
+  input  logic        core_reset,
+
+  // Node port
+  input  logic [39:0] node_data,
+  input  logic        node_valid,
+  output logic        node_ready,
+
+  // Slice control and progress
+  input  logic        slice_start,
+  input  logic [3:0]  slice_first_depth,
+  input  logic [3:0]  slice_last_depth,
+  input  logic [31:0] slice_first_count,
+  output logic        slice_active,
+  output logic        slice_done,
+  output logic        node_error,
+  output logic [3:0]  current_depth,
+
+  // Walker issue and neighbourhood
+  input  logic        issue_allowed,
+  output logic        walk_issue,
+  output logic        nbr_valid,
+  output logic [35:0] nbr_morton,
+  output logic [3:0]  nbr_depth,
+  output logic [26:0] nbr_bits,
+
+  // Decoded nodes
+  input  logic        done_valid,
+  // The atlas counts decoded nodes by depth alone.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [35:0] done_morton,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]  done_depth,
+  input  logic [7:0]  done_occupancy
+);
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  function automatic logic [4:0] lowest_set(input logic [31:0] bits);
+    lowest_set = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest_set = 5'(i);
+      end
+    end
+  endfunction
+
+  // Bits at or above start; start 32 gives none.
+  function automatic logic [31:0] mask_from(input logic [5:0] start);
+    mask_from = 32'hFFFF_FFFF << start;
+  endfunction
+
+  // Local code of (min(x+1,31), min(y+1,31), min(z+1,31)).
+  function automatic logic [14:0] walk_limit(input logic [14:0] code);
+    logic [4:0] x;
+    logic [4:0] y;
+    logic [4:0] z;
+    for (int k = 0; k < 5; k++) begin
+      x[k] = code[3*k];
+      y[k] = code[3*k+1];
+      z[k] = code[3*k+2];
+    end
+    x = (x == 5'd31) ? x : x + 5'd1;
+    y = (y == 5'd31) ? y : y + 5'd1;
+    z = (z == 5'd31) ? z : z + 5'd1;
+    for (int k = 0; k < 5; k++) begin
+      walk_limit[3*k]   = x[k];
+      walk_limit[3*k+1] = y[k];
+      walk_limit[3*k+2] = z[k];
+    end
+  endfunction
+
+  function automatic logic [3:0] child_count(input logic [7:0] occupancy);
+    child_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      child_count = child_count + {3'd0, occupancy[i]};
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Shared signals
+  // --------------------------------------------------------------------------
+
+  // Slice progress
+  logic [3:0]  receive_depth;
+  logic [31:0] to_receive;
+  logic        previous_decoded;
+  logic        receive_zero;
+  logic        receive_one;
+  logic        depth_complete;
+  logic        slice_finish;
+  logic        slice_active_next;
+  logic        received_any;
+
+  // Loader
+  logic        load_buffer;
+  logic        new_buffer;
+  logic [1:0]  buffer_taken;
+  logic [1:0]  buffer_closed;
+  logic [1:0]  buffer_walked;
+  logic [1:0]  buffer_free;
+  logic [3:0]  cube_depth [2];
+  logic [20:0] cube_key [2];
+  logic [14:0] load_last_code;
+  logic        load_same;
+  logic        load_new;
+  logic        load_now;
+  logic        load_error;
+  logic        close_load;
+  logic        close_old;
+  logic        collect_valid;
+  logic [9:0]  collect_word;
+  logic [31:0] collect_bits;
+
+  // Word write interface, the loader's only path into banks and summaries
+  logic        word_write_request;
+  logic        word_write_buffer;
+  logic [9:0]  word_write_index;
+  logic [31:0] word_write_data;
+  logic        word_write_grant;
+
+  // Fetch
+  logic        fetch1_valid;
+  logic        fetch1_buffer;
+  logic [14:0] fetch1_code;
+  logic        fetch2_valid;
+  logic        fetch2_buffer;
+  logic [14:0] fetch2_code;
+  logic        fetch_active;
+  logic        fetch_buffer;
+  logic [7:0]  fetch_read;
+
+  // Walker
+  logic        walk_buffer;
+  logic [4:0]  walk_group;
+  logic [4:0]  walk_word;
+  logic [14:0] walk_issue_code;
+  logic [4:0]  target_group;
+  logic        walk_end;
+  logic        walk_read_grant;
+  logic [7:0]  walk_address;
+
+  // Summaries
+  logic [7:0]  summary_byte [4];
+
+  // Bank data
+  logic [31:0] bank_read_data [8];
+
+  // --------------------------------------------------------------------------
+  // Node input register and skid register
+  // --------------------------------------------------------------------------
+
+  logic        input_valid;
+  logic [39:0] input_node;
+  logic        skid_valid;
+  logic [39:0] skid_node;
+  logic        node_ready_reg;
+  logic        node_accept;
+  logic        input_free;
+  logic        skid_valid_next;
+
+  assign node_ready = node_ready_reg & ~core_reset;
+  assign node_accept = node_valid & node_ready;
+  assign input_free = ~input_valid | load_now;
+  assign skid_valid_next = slice_active & ~input_free & (skid_valid | node_accept);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      input_valid    <= 1'b0;
+      input_node     <= '0;
+      skid_valid     <= 1'b0;
+      skid_node      <= '0;
+      node_ready_reg <= 1'b0;
+    end else begin
+      node_ready_reg <= slice_active_next & ~skid_valid_next;
+      if (~slice_active) begin
+        input_valid <= 1'b0;
+        skid_valid  <= 1'b0;
+      end else if (input_free) begin
+        input_valid <= skid_valid | node_accept;
+        input_node  <= skid_valid ? skid_node : node_data;
+        skid_valid  <= 1'b0;
+      end else if (node_accept) begin
+        skid_valid <= 1'b1;
+        skid_node  <= node_data;
+      end
+    end
+  end
+
+  logic [3:0]  input_depth;
+  logic [35:0] input_morton;
+  logic [14:0] input_code;
+  logic [9:0]  input_word;
+  logic [4:0]  input_bit;
+
+  assign input_depth  = input_node[39:36];
+  assign input_morton = input_node[35:0];
+  assign input_code   = input_morton[14:0];
+  assign input_word   = input_code[14:5];
+  assign input_bit    = input_code[4:0];
+
+  // --------------------------------------------------------------------------
+  // Slice progress
+  // --------------------------------------------------------------------------
+
+  logic [3:0]  last_depth;
+  logic [31:0] pending_previous;
+  logic [31:0] pending_current;
+  logic [31:0] expected_next;
+  logic        done_held_valid;
+  logic [3:0]  done_held_depth;
+  logic [7:0]  done_held_occupancy;
+  logic [3:0]  done_children;
+  logic        done_current;
+  logic        done_previous;
+  logic        below_last;
+  logic        depth_advance;
+
+  assign previous_decoded = (pending_previous == 32'd0);
+  assign receive_zero     = (to_receive == 32'd0);
+  assign receive_one      = (to_receive == 32'd1);
+  assign depth_complete   = previous_decoded & receive_zero;
+  assign below_last       = (receive_depth < last_depth);
+  assign depth_advance    = slice_active & depth_complete & received_any & below_last;
+
+  // A depth that completes with no node ends the slice, and so does the last
+  // depth once its nodes have all been decoded.
+  assign slice_finish = slice_active & depth_complete &
+                        (~received_any | (~below_last & (pending_current == 32'd0)));
+  assign slice_active_next = slice_start | (slice_active & ~slice_finish);
+
+  assign done_children = child_count(done_held_occupancy);
+  assign done_current  = done_held_valid & (done_held_depth == receive_depth);
+  assign done_previous = done_held_valid & ~done_current;
+
+  assign current_depth = receive_depth;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      done_held_valid     <= 1'b0;
+      done_held_depth     <= '0;
+      done_held_occupancy <= '0;
+      slice_active        <= 1'b0;
+      slice_done          <= 1'b0;
+      node_error          <= 1'b0;
+      receive_depth       <= '0;
+      last_depth          <= '0;
+      to_receive          <= '0;
+      pending_previous    <= '0;
+      pending_current     <= '0;
+      expected_next       <= '0;
+      received_any        <= 1'b0;
+    end else begin
+      done_held_valid     <= done_valid & slice_active;
+      done_held_depth     <= done_depth;
+      done_held_occupancy <= done_occupancy;
+      slice_done          <= slice_finish;
+      if (slice_start) begin
+        slice_active     <= 1'b1;
+        node_error       <= 1'b0;
+        receive_depth    <= slice_first_depth;
+        last_depth       <= slice_last_depth;
+        to_receive       <= slice_first_count;
+        pending_previous <= '0;
+        pending_current  <= '0;
+        expected_next    <= '0;
+        received_any     <= 1'b0;
+      end else begin
+        if (slice_finish) begin
+          slice_active <= 1'b0;
+        end
+        if (load_now & load_error) begin
+          node_error <= 1'b1;
+        end
+
+        // The loader takes no node in the cycle of an advance.
+        if (depth_advance) begin
+          receive_depth    <= receive_depth + 4'd1;
+          to_receive       <= expected_next + (done_current ? {28'd0, done_children} : 32'd0);
+          pending_previous <= pending_current - {31'd0, done_current};
+          pending_current  <= '0;
+          expected_next    <= '0;
+          received_any     <= 1'b0;
+        end else begin
+          to_receive       <= to_receive - {31'd0, load_now} +
+                              (done_previous ? {28'd0, done_children} : 32'd0);
+          pending_previous <= pending_previous - {31'd0, done_previous};
+          pending_current  <= pending_current + {31'd0, load_now} - {31'd0, done_current};
+          expected_next    <= expected_next + (done_current ? {28'd0, done_children} : 32'd0);
+          received_any     <= received_any | load_now;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Loader
+  // --------------------------------------------------------------------------
+
+  logic        cube_open;
+  logic        same_cube;
+  logic        same_word;
+  logic        input_loadable;
+  logic        can_take;
+  logic [31:0] input_bit_mask;
+
+  assign new_buffer = ~load_buffer;
+  assign cube_open  = buffer_taken[load_buffer] & ~buffer_closed[load_buffer];
+
+  // A node that does not rise within its cube starts a new cube, so that it
+  // is still walked and decoded.
+  assign same_cube = cube_open &
+                     (input_depth == receive_depth) &
+                     (input_morton[35:15] == cube_key[load_buffer]) &
+                     (input_code > load_last_code);
+  assign same_word = collect_valid & (collect_word == input_word);
+
+  // No node is taken beyond the expected count, so the counts never wrap.
+  assign input_loadable = input_valid & slice_active & ~receive_zero;
+  assign can_take = ~buffer_taken[new_buffer];
+
+  assign word_write_request = collect_valid &
+                              (buffer_closed[load_buffer] | depth_complete |
+                               (input_valid & ~(same_cube & same_word)));
+  assign word_write_buffer  = load_buffer;
+  assign word_write_index   = collect_word;
+  assign word_write_data    = collect_bits;
+
+  assign load_same = input_loadable & same_cube & (same_word | ~collect_valid | word_write_grant);
+  assign load_new  = input_loadable & ~same_cube & can_take & (~collect_valid | word_write_grant);
+  assign load_now  = load_same | load_new;
+
+  // Count rule, applied to the cube that holds the node loaded in this cycle
+  assign close_load = previous_decoded & (receive_zero | (receive_one & load_now));
+
+  // Key rule, or count rule on the open cube
+  assign close_old = cube_open & ((input_valid & slice_active & ~same_cube) | close_load);
+
+  assign load_error = (input_depth != receive_depth) |
+                      (received_any & ({cube_key[load_buffer], load_last_code} >= input_morton));
+
+  assign input_bit_mask = 32'd1 << input_bit;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      load_buffer    <= 1'b1;
+      buffer_taken   <= '0;
+      buffer_closed  <= '0;
+      buffer_walked  <= '0;
+      cube_depth[0]  <= '0;
+      cube_depth[1]  <= '0;
+      cube_key[0]    <= '0;
+      cube_key[1]    <= '0;
+      load_last_code <= '0;
+      collect_valid  <= 1'b0;
+      collect_word   <= '0;
+      collect_bits   <= '0;
+    end else if (slice_start) begin
+      load_buffer   <= 1'b1;
+      buffer_taken  <= '0;
+      buffer_closed <= '0;
+      buffer_walked <= '0;
+      collect_valid <= 1'b0;
+    end else begin
+
+      // Buffer release and take
+      for (int b = 0; b < 2; b++) begin
+        if (buffer_free[b]) begin
+          buffer_taken[b]  <= 1'b0;
+          buffer_walked[b] <= 1'b0;
+        end
+      end
+      if (walk_end) begin
+        buffer_walked[walk_buffer] <= 1'b1;
+      end
+      if (close_old) begin
+        buffer_closed[load_buffer] <= 1'b1;
+      end
+      if (load_new) begin
+        load_buffer                <= new_buffer;
+        buffer_taken[new_buffer]   <= 1'b1;
+        buffer_closed[new_buffer]  <= close_load;
+        cube_depth[new_buffer]     <= receive_depth;
+        cube_key[new_buffer]       <= input_morton[35:15];
+      end
+
+      // Collect register
+      if (load_now) begin
+        load_last_code <= input_code;
+        collect_valid  <= 1'b1;
+        if (load_same & same_word) begin
+          collect_bits <= collect_bits | input_bit_mask;
+        end else begin
+          collect_word <= input_word;
+          collect_bits <= input_bit_mask;
+        end
+      end else if (word_write_grant) begin
+        collect_valid <= 1'b0;
+      end
+    end
+  end
+
+  // A buffer is released once its walk has ended, its fetches have read it
+  // and the collect register no longer holds one of its words.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_free[b] = buffer_taken[b] & buffer_walked[b] &
+                       ~(fetch1_valid & (fetch1_buffer == b[0])) &
+                       ~(fetch2_valid & (fetch2_buffer == b[0])) &
+                       ~(collect_valid & (load_buffer == b[0]));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Written-word summaries
+  // --------------------------------------------------------------------------
+
+  // Bits of buffer b and bank k sit in summary[{b, k}], indexed by the word's
+  // bank address. Group bits mark the 32-word groups with a written word.
+  logic [255:0] summary [8];
+  logic [31:0]  summary_groups [2];
+  logic [7:0]   write_address;
+  logic [2:0]   write_bank;
+  logic [255:0] write_address_select;
+  logic [31:0]  write_group_select;
+  logic [7:0]   summary_set;
+  logic [1:0]   summary_keep;
+
+  assign write_address        = {word_write_index[9:3], word_write_index[0]};
+  assign write_bank           = {word_write_buffer, word_write_index[2:1]};
+  assign write_address_select = 256'd1 << write_address;
+  assign write_group_select   = 32'd1 << word_write_index[9:5];
+
+  // The buffer taken in a cycle is never the one written in it, so clear
+  // and set need no priority.
+  assign summary_keep[0] = ~core_reset & ~(load_new & (new_buffer == 1'b0));
+  assign summary_keep[1] = ~core_reset & ~(load_new & (new_buffer == 1'b1));
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      summary_set[j] = ~core_reset & word_write_grant & (write_bank == 3'(j));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      summary[j] <= (summary[j] & {256{summary_keep[j / 4]}}) |
+                    (write_address_select & {256{summary_set[j]}});
+    end
+    for (int b = 0; b < 2; b++) begin
+      summary_groups[b] <= (summary_groups[b] & {32{summary_keep[b]}}) |
+                           (write_group_select & {32{summary_set[4*b] | summary_set[4*b+1] |
+                                                      summary_set[4*b+2] | summary_set[4*b+3]}});
+    end
+  end
+
+  // One byte per bank covers the eight words of a group in that bank. The
+  // fetch and the walker share these selectors, and the fetch comes first.
+  logic        summary_buffer_select;
+  logic [4:0]  summary_group_select [4];
+  logic [7:0]  fetch_address [4];
+
+  assign summary_buffer_select = fetch_active ? fetch_buffer : walk_buffer;
+
+  // One-hot AND-OR selection maps to fewer cells than an indexed select.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [63:0] row;
+      summary_group_select[k] = fetch_active ? fetch_address[k][7:3] : target_group;
+      row = 64'd1 << {summary_buffer_select, summary_group_select[k]};
+      summary_byte[k] = '0;
+      for (int r = 0; r < 64; r++) begin
+        summary_byte[k] = summary_byte[k] | (summary[{r[5], 2'(k)}][r[4:0]*8 +: 8] & {8{row[r]}});
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fetch addresses
+  // --------------------------------------------------------------------------
+
+  logic [14:0] fetch_code;
+  logic        fetch_upper;
+  logic [4:0]  fetch_x;
+  logic [4:0]  fetch_y;
+  logic [4:0]  fetch_z;
+  logic [2:0]  brick_x_minus;
+  logic [2:0]  brick_x_plus;
+  logic [2:0]  brick_y_minus;
+  logic [2:0]  brick_y_plus;
+  logic [3:0]  brick_z_minus;
+  logic [3:0]  brick_z_plus;
+  logic [1:0]  brick_x_valid;
+  logic [1:0]  brick_y_valid;
+  logic [2:0]  brick_x [2];
+  logic [2:0]  brick_y [2];
+  logic [3:0]  brick_z;
+  logic        brick_z_valid;
+  logic [3:0]  fetch_bank_valid;
+  logic [9:0]  fetch_bank_word [4];
+  logic [3:0]  fetch_collect;
+  logic [3:0]  fetch_stored;
+
+  assign fetch_active = fetch1_valid | fetch2_valid;
+  assign fetch_buffer = fetch1_valid ? fetch1_buffer : fetch2_buffer;
+  assign fetch_code   = fetch1_valid ? fetch1_code : fetch2_code;
+  assign fetch_upper  = ~fetch1_valid;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      fetch_x[k] = fetch_code[3*k];
+      fetch_y[k] = fetch_code[3*k+1];
+      fetch_z[k] = fetch_code[3*k+2];
+    end
+  end
+
+  assign brick_x_minus = 3'((fetch_x - 5'd1) >> 2);
+  assign brick_x_plus  = 3'((fetch_x + 5'd1) >> 2);
+  assign brick_y_minus = 3'((fetch_y - 5'd1) >> 2);
+  assign brick_y_plus  = 3'((fetch_y + 5'd1) >> 2);
+  assign brick_z_minus = 4'((fetch_z - 5'd1) >> 1);
+  assign brick_z_plus  = 4'((fetch_z + 5'd1) >> 1);
+
+  // The x range x-1 to x+1 spans at most two bricks of opposite bx[0], and
+  // bank parity px holds the one with bx[0] = px. The same holds for y.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic use_minus_x;
+      logic use_minus_y;
+      logic use_plus_x;
+      logic use_plus_y;
+      use_minus_x = (fetch_x != 5'd0) & (brick_x_minus[0] == p[0]);
+      use_plus_x  = (fetch_x != 5'd31) & (brick_x_plus[0] == p[0]);
+      use_minus_y = (fetch_y != 5'd0) & (brick_y_minus[0] == p[0]);
+      use_plus_y  = (fetch_y != 5'd31) & (brick_y_plus[0] == p[0]);
+      brick_x_valid[p] = use_minus_x | use_plus_x;
+      brick_y_valid[p] = use_minus_y | use_plus_y;
+      brick_x[p] = use_minus_x ? brick_x_minus : brick_x_plus;
+      brick_y[p] = use_minus_y ? brick_y_minus : brick_y_plus;
+    end
+  end
+
+  // The lower z brick is read first and the upper one in the next cycle.
+  assign brick_z       = fetch_upper ? brick_z_plus : brick_z_minus;
+  assign brick_z_valid = fetch_upper ? (fetch_z != 5'd31) : (fetch_z != 5'd0);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] bx;
+      logic [2:0] by;
+      bx = brick_x[k % 2];
+      by = brick_y[k / 2];
+      fetch_bank_valid[k] = fetch_active & brick_x_valid[k % 2] & brick_y_valid[k / 2] & brick_z_valid;
+      fetch_address[k] = {brick_z[3], by[2], bx[2], brick_z[2], by[1], bx[1], brick_z[1], brick_z[0]};
+      fetch_bank_word[k] = {brick_z[3], by[2], bx[2], brick_z[2], by[1], bx[1], brick_z[1],
+                            by[0], bx[0], brick_z[0]};
+      fetch_collect[k] = fetch_bank_valid[k] & collect_valid & (load_buffer == fetch_buffer) &
+                         (collect_word == fetch_bank_word[k]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      fetch_stored[k] = fetch_bank_valid[k] & ~fetch_collect[k] &
+                        summary_byte[k][fetch_address[k][2:0]];
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      fetch_read[j] = fetch_stored[j % 4] & (fetch_buffer == j[2]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank ports
+  // --------------------------------------------------------------------------
+
+  // Priority per bank: fetch read, walker read, loader write. A fetch holds
+  // every bank of its buffer in its two read cycles, so that the grants come
+  // from registers and stay off the path through the summary selectors.
+  logic [2:0]  walk_bank;
+  logic [7:0]  fetch_hold;
+  logic [7:0]  walk_read;
+  logic [7:0]  bank_write;
+  logic [7:0]  bank_enable;
+  logic [7:0]  bank_address [8];
+
+  assign walk_bank = {walk_buffer, walk_word[2:1]};
+  assign word_write_grant = word_write_request & ~fetch_hold[write_bank] & ~walk_read[write_bank];
+
+  assign fetch_hold = fetch_active ? (fetch_buffer ? 8'hF0 : 8'h0F) : 8'h00;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      walk_read[j]   = walk_read_grant & (walk_bank == 3'(j));
+      bank_write[j]  = word_write_request & (write_bank == 3'(j)) & ~fetch_hold[j] & ~walk_read[j];
+      bank_enable[j] = fetch_read[j] | walk_read[j] | bank_write[j];
+      if (fetch_hold[j]) begin
+        bank_address[j] = fetch_address[j % 4];
+      end else if (walk_read[j]) begin
+        bank_address[j] = walk_address;
+      end else begin
+        bank_address[j] = write_address;
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : bank
+    atlas_bank_ram u_atlas_bank (
+      .clk          (clk),
+      .enable       (bank_enable[j]),
+      .write_enable (bank_write[j]),
+      .address      (bank_address[j]),
+      .write_data   (word_write_data),
+      .read_data    (bank_read_data[j])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Neighbourhood assembly
+  // --------------------------------------------------------------------------
+
+  // Each read is followed by its data cycle, in which the four words of one z
+  // brick become an 8 x 8 x 2 region indexed by x[2:0], y[2:0] and z[0].
+  logic        data_valid;
+  logic        data_upper;
+  logic        data_buffer;
+  logic [14:0] data_code;
+  logic [3:0]  data_collect;
+  logic [3:0]  data_stored;
+  logic [17:0] lower_window;
+  logic [31:0] data_word [4];
+  logic [7:0][7:0][1:0] region;
+  logic [2:0][7:0][1:0] region_columns;
+  logic [2:0][2:0][1:0] region_window;
+  logic [2:0]  data_x;
+  logic [2:0]  data_y;
+  logic [26:0] assembled;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (data_collect[k]) begin
+        data_word[k] = collect_bits;
+      end else if (data_stored[k]) begin
+        data_word[k] = bank_read_data[{data_buffer, 2'(k)}];
+      end else begin
+        data_word[k] = '0;
+      end
+    end
+  end
+
+  assign data_x = {data_code[6], data_code[3], data_code[0]};
+  assign data_y = {data_code[7], data_code[4], data_code[1]};
+
+  always_comb begin
+    for (int xr = 0; xr < 8; xr++) begin
+      for (int yr = 0; yr < 8; yr++) begin
+        for (int zl = 0; zl < 2; zl++) begin
+          region[xr][yr][zl] = data_word[{yr[2], xr[2]}][{yr[1], xr[1], zl[0], yr[0], xr[0]}];
+        end
+      end
+    end
+    for (int dx = 0; dx < 3; dx++) begin
+      region_columns[dx] = region[3'(data_x + 3'(dx) - 3'd1)];
+    end
+    for (int dx = 0; dx < 3; dx++) begin
+      for (int dy = 0; dy < 3; dy++) begin
+        region_window[dx][dy] = region_columns[dx][3'(data_y + 3'(dy) - 3'd1)];
+      end
+    end
+  end
+
+  // The three z layers take one layer of one brick and two of the other,
+  // chosen by z[0].
+  always_comb begin
+    logic [2:0][2:0][1:0] lower;
+    lower = lower_window;
+    for (int dx = 0; dx < 3; dx++) begin
+      for (int dy = 0; dy < 3; dy++) begin
+        if (data_code[2]) begin
+          assembled[dy*3 + dx]      = lower[dx][dy][0];
+          assembled[9 + dy*3 + dx]  = lower[dx][dy][1];
+          assembled[18 + dy*3 + dx] = region_window[dx][dy][0];
+        end else begin
+          assembled[dy*3 + dx]      = lower[dx][dy][1];
+          assembled[9 + dy*3 + dx]  = region_window[dx][dy][0];
+          assembled[18 + dy*3 + dx] = region_window[dx][dy][1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | slice_start) begin
+      fetch1_valid  <= 1'b0;
+      fetch1_buffer <= 1'b0;
+      fetch1_code   <= '0;
+      fetch2_valid  <= 1'b0;
+      fetch2_buffer <= 1'b0;
+      fetch2_code   <= '0;
+      data_valid    <= 1'b0;
+      data_upper    <= 1'b0;
+      data_buffer   <= 1'b0;
+      data_code     <= '0;
+      data_collect  <= '0;
+      data_stored   <= '0;
+      lower_window  <= '0;
+      nbr_valid     <= 1'b0;
+      nbr_morton    <= '0;
+      nbr_depth     <= '0;
+      nbr_bits      <= '0;
+    end else begin
+      fetch1_valid  <= walk_issue;
+      fetch1_buffer <= walk_buffer;
+      fetch1_code   <= walk_issue_code;
+      fetch2_valid  <= fetch1_valid;
+      fetch2_buffer <= fetch1_buffer;
+      fetch2_code   <= fetch1_code;
+      data_valid    <= fetch_active;
+      data_upper    <= fetch_upper;
+      data_buffer   <= fetch_buffer;
+      data_code     <= fetch_code;
+      data_collect  <= fetch_collect;
+      data_stored   <= fetch_stored;
+      if (data_valid & ~data_upper) begin
+        lower_window <= region_window;
+      end
+      nbr_valid <= data_valid & data_upper;
+      if (data_valid & data_upper) begin
+        nbr_morton <= {cube_key[data_buffer], data_code};
+        nbr_depth  <= cube_depth[data_buffer];
+        nbr_bits   <= assembled;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Walker
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_SCAN,
+    WALK_GROUP,
+    WALK_READ,
+    WALK_DATA,
+    WALK_HOLD
+  } walk_state_t;
+
+  walk_state_t walk_state;
+  logic [5:0]  bit_from;
+  logic [5:0]  word_from;
+  logic [5:0]  group_from;
+  logic [31:0] walk_bits;
+  logic [31:0] group_summary;
+  logic [14:0] candidate_code;
+  logic [14:0] candidate_limit;
+
+  logic [9:0]  walk_index;
+  logic        collect_in_walk;
+  logic        word_in_collect;
+  logic [31:0] scan_bits;
+  logic [31:0] scan_words;
+  logic [31:0] scan_groups;
+  logic [10:0] scan_from_index;
+  logic        found_bit;
+  logic        found_word;
+  logic        found_group;
+  logic        collect_ahead;
+  logic        nothing_found;
+  logic        take_walk;
+  logic        load_walk;
+  logic        caught_up;
+  logic        issue_from_input;
+  logic        issue_candidate;
+  logic        walk_closing;
+  logic        limit_passed;
+  logic        candidate_walkable;
+  logic [31:0] group_loaded;
+  logic        write_in_walk;
+  logic [14:0] next_candidate;
+
+  assign walk_index      = {walk_group, walk_word};
+  assign collect_in_walk = collect_valid & (load_buffer == walk_buffer);
+  assign word_in_collect = collect_in_walk & (collect_word == walk_index);
+  assign scan_bits       = (word_in_collect ? collect_bits : walk_bits) & mask_from(bit_from);
+  assign scan_words      = group_summary & mask_from(word_from);
+  assign scan_groups     = summary_groups[walk_buffer] & mask_from(group_from);
+  assign scan_from_index = {1'b0, walk_group, 5'd0} + {5'd0, word_from};
+  assign found_bit       = |scan_bits;
+  assign found_word      = |scan_words;
+  assign found_group     = |scan_groups;
+
+  // The collect register holds the newest word of the loading cube, so it is
+  // searched after every written word.
+  assign collect_ahead = collect_in_walk & ({1'b0, collect_word} >= scan_from_index);
+  assign nothing_found = ~found_bit & ~found_word & ~found_group & ~collect_ahead;
+
+  // When the walker has found every loaded node, the node loaded in this
+  // cycle is the next one.
+  assign take_walk = load_new & (new_buffer == walk_buffer);
+  assign load_walk = load_same & (load_buffer == walk_buffer);
+  assign caught_up = ((walk_state == WALK_IDLE) & take_walk) |
+                     ((walk_state == WALK_SCAN) & nothing_found & load_walk);
+  // Only an idle walker issues straight from the input register. A walker
+  // that catches up inside its cube holds the node for one cycle, which keeps
+  // the scan out of the issue path.
+  assign issue_from_input = (walk_state == WALK_IDLE) & take_walk &
+                            (close_load | (input_code == 15'h7FFF)) &
+                            issue_allowed & ~fetch1_valid;
+
+  // A node loaded into the same cube always rises above the last one, so the
+  // two limit compares run in parallel and the load only selects.
+  assign walk_closing       = (load_buffer == walk_buffer) & close_old;
+  assign limit_passed       = (load_last_code >= candidate_limit) |
+                              (load_same & (input_code >= candidate_limit));
+  assign candidate_walkable = buffer_closed[walk_buffer] | walk_closing |
+                              ((load_buffer == walk_buffer) & limit_passed);
+  assign issue_candidate    = (walk_state == WALK_HOLD) & candidate_walkable &
+                              issue_allowed & ~fetch1_valid;
+
+  assign walk_issue      = issue_from_input | issue_candidate;
+  assign walk_issue_code = issue_from_input ? input_code : candidate_code;
+
+  assign walk_end = (walk_state == WALK_SCAN) & nothing_found & ~load_walk &
+                    (buffer_closed[walk_buffer] | walk_closing);
+
+  assign walk_address    = {walk_group, walk_word[4:3], walk_word[0]};
+  assign walk_read_grant = (walk_state == WALK_READ) & ~fetch_hold[walk_bank];
+
+  always_comb begin
+    for (int w = 0; w < 32; w++) begin
+      group_loaded[w] = summary_byte[w[2:1]][{w[4], w[3], w[0]}];
+    end
+  end
+
+  assign write_in_walk  = word_write_grant & (word_write_buffer == walk_buffer);
+  assign next_candidate = caught_up ? input_code : {walk_index, lowest_set(scan_bits)};
+
+  always_ff @(posedge clk) begin
+    if (core_reset | slice_start) begin
+      walk_state      <= WALK_IDLE;
+      walk_buffer     <= 1'b0;
+      walk_group      <= '0;
+      walk_word       <= '0;
+      bit_from        <= 6'd32;
+      word_from       <= '0;
+      group_from      <= '0;
+      walk_bits       <= '0;
+      group_summary   <= '0;
+      target_group    <= '0;
+      candidate_code  <= '0;
+      candidate_limit <= '0;
+    end else begin
+
+      // Words written ahead of the walker
+      if (write_in_walk & (word_write_index[9:5] == walk_group)) begin
+        group_summary[word_write_index[4:0]] <= 1'b1;
+      end
+      if (write_in_walk & (word_write_index == walk_index)) begin
+        walk_bits <= word_write_data;
+      end
+
+      if (caught_up | ((walk_state == WALK_SCAN) & found_bit)) begin
+        candidate_code  <= next_candidate;
+        candidate_limit <= walk_limit(next_candidate);
+      end
+
+      // Position at the node loaded in this cycle
+      if (caught_up) begin
+        walk_group <= input_word[9:5];
+        walk_word  <= input_word[4:0];
+        bit_from   <= {1'b0, input_bit} + 6'd1;
+        word_from  <= {1'b0, input_word[4:0]} + 6'd1;
+        group_from <= {1'b0, input_word[9:5]} + 6'd1;
+        if (take_walk | (input_word[9:5] != walk_group)) begin
+          group_summary <= '0;
+        end
+        walk_state <= issue_from_input ? WALK_SCAN : WALK_HOLD;
+      end else begin
+        case (walk_state)
+          WALK_IDLE: begin
+            if (buffer_taken[walk_buffer] & ~buffer_walked[walk_buffer]) begin
+              walk_group    <= '0;
+              walk_word     <= '0;
+              bit_from      <= 6'd32;
+              word_from     <= '0;
+              group_from    <= '0;
+              group_summary <= '0;
+              walk_state    <= WALK_SCAN;
+            end
+          end
+
+          WALK_SCAN: begin
+            if (found_bit) begin
+              walk_state <= WALK_HOLD;
+            end else if (found_word) begin
+              walk_word  <= lowest_set(scan_words);
+              bit_from   <= '0;
+              word_from  <= {1'b0, lowest_set(scan_words)} + 6'd1;
+              walk_state <= WALK_READ;
+            end else if (found_group) begin
+              target_group <= lowest_set(scan_groups);
+              walk_state   <= WALK_GROUP;
+            end else if (collect_ahead) begin
+              walk_group <= collect_word[9:5];
+              walk_word  <= collect_word[4:0];
+              bit_from   <= '0;
+              word_from  <= {1'b0, collect_word[4:0]} + 6'd1;
+              group_from <= {1'b0, collect_word[9:5]} + 6'd1;
+              walk_bits  <= collect_bits;
+              if (collect_word[9:5] != walk_group) begin
+                group_summary <= '0;
+              end
+            end else if (walk_end) begin
+              walk_buffer <= ~walk_buffer;
+              walk_state  <= WALK_IDLE;
+            end
+          end
+
+          WALK_GROUP: begin
+            if (~fetch_active) begin
+              group_summary <= group_loaded |
+                               ((write_in_walk & (word_write_index[9:5] == target_group)) ?
+                                (32'd1 << word_write_index[4:0]) : 32'd0);
+              walk_group <= target_group;
+              walk_word  <= '0;
+              bit_from   <= 6'd32;
+              word_from  <= '0;
+              group_from <= {1'b0, target_group} + 6'd1;
+              walk_state <= WALK_SCAN;
+            end
+          end
+
+          WALK_READ: begin
+            if (walk_read_grant) begin
+              walk_state <= WALK_DATA;
+            end
+          end
+
+          WALK_DATA: begin
+            walk_bits  <= bank_read_data[{walk_buffer, walk_word[2:1]}];
+            walk_state <= WALK_SCAN;
+          end
+
+          WALK_HOLD: begin
+            if (issue_candidate) begin
+              bit_from   <= {1'b0, candidate_code[4:0]} + 6'd1;
+              walk_state <= WALK_SCAN;
+            end
+          end
+
+          default: begin
+            walk_state <= WALK_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
