@@ -561,7 +561,7 @@ Figure                                      Bound
 =========================================== ============
 latency                                     18 cycles
 cycles per node, sustained, LOOKAHEAD >= 3  8
-cycles per node, LOOKAHEAD = 2              9
+cycles per node, LOOKAHEAD = 2              9.5
 =========================================== ============
 
 The first depths of a slice that starts at the root hold fewer nodes than

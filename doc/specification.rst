@@ -498,7 +498,8 @@ map entry of every pattern P to ``{P[8:3], 10'd512}``.
 --------------
 
 A node starts its first bin only when the bit window holds at least 56
-unread bits, or the beat with ``bs_tlast`` has been received. A node never
+unread bits, or the decoder has taken the word that holds the end of the
+bitstream. A node never
 consumes more than 56 bits, so it never waits for bits once started.
 
 9. Decode Pipeline
@@ -594,7 +595,9 @@ reliance on that case shows in simulation.
 
 A slot lives 18 cycles from issue to last write and a node takes eight
 cycles of bins. With ``LOOKAHEAD`` = 2, two nodes share 18 cycles, so a node
-takes nine cycles. With three or more slots a node takes eight cycles, and
+takes at least nine cycles. In that case a node's first reads also meet the
+previous node's writes in lanes 4 and 6 and wait one cycle there, so every
+second node takes ten cycles and the average is 9.5. With three or more slots a node takes eight cycles, and
 the bins of consecutive nodes follow without a gap. In that steady state the
 map and probability reads of node N+1 fall between the writes of node N in
 lanes 3 to 7, so forwarding over one node is the common case, and forwarding
@@ -624,7 +627,7 @@ Figure                                      Bound
 =========================================== ============
 latency from handshake or cube close        18 cycles
 cycles per node, sustained, LOOKAHEAD >= 3  8
-cycles per node, LOOKAHEAD = 2              9
+cycles per node, LOOKAHEAD = 2              9.5
 =========================================== ============
 
 A slice that starts at the root passes through depths with fewer nodes than
@@ -721,7 +724,8 @@ Signal                      From, to             Meaning
 ``pat_patterns[71:0]``      patterns             lane i in bits 9i+8:9i
 ``word_valid``              frontend to window   a bitstream word is offered
 ``word_data[63:0]``         frontend             stream bits, first bit in bit 63
-``word_bits[6:0]``          frontend             valid bits from bit 63 down, 0-64
+``word_bits[6:0]``          frontend             valid bits from bit 63 down, 64
+                                                 except on the last word
 ``word_last``               frontend             the word ends the bitstream
 ``word_ready``              window to frontend   the word is taken
 ``done_valid``              window to output,    high in cycle B+7 of a node
