@@ -639,11 +639,13 @@ module neighbor_atlas (
   logic [3:0]  data_stored;
   logic [17:0] lower_window;
   logic [31:0] data_word [4];
-  logic [7:0][7:0][1:0] region;
-  logic [2:0][7:0][1:0] region_columns;
-  logic [2:0][2:0][1:0] region_window;
+  logic [127:0] region;
+  logic [47:0] region_columns;
+  logic [17:0] region_window;
   logic [2:0]  data_x;
   logic [2:0]  data_y;
+  logic [2:0]  column_x [3];
+  logic [2:0]  row_y [3];
   logic [26:0] assembled;
 
   always_comb begin
@@ -661,41 +663,38 @@ module neighbor_atlas (
   assign data_x = {data_code[6], data_code[3], data_code[0]};
   assign data_y = {data_code[7], data_code[4], data_code[1]};
 
-  always_comb begin
-    for (int xr = 0; xr < 8; xr++) begin
-      for (int yr = 0; yr < 8; yr++) begin
-        for (int zl = 0; zl < 2; zl++) begin
-          region[xr][yr][zl] = data_word[{yr[2], xr[2]}][{yr[1], xr[1], zl[0], yr[0], xr[0]}];
-        end
+  // Region bit {x, y, z[0]} from bank {y[2], x[2]}, word bit {y[1], x[1], z[0], y[0], x[0]}
+  for (genvar xr = 0; xr < 8; xr++) begin : region_x
+    for (genvar yr = 0; yr < 8; yr++) begin : region_y
+      for (genvar zl = 0; zl < 2; zl++) begin : region_z
+        assign region[xr*16 + yr*2 + zl] =
+          data_word[(yr/4)*2 + xr/4][((yr/2)%2)*16 + ((xr/2)%2)*8 + zl*4 + (yr%2)*2 + xr%2];
       end
     end
-    for (int dx = 0; dx < 3; dx++) begin
-      region_columns[dx] = region[3'(data_x + 3'(dx) - 3'd1)];
-    end
-    for (int dx = 0; dx < 3; dx++) begin
-      for (int dy = 0; dy < 3; dy++) begin
-        region_window[dx][dy] = region_columns[dx][3'(data_y + 3'(dy) - 3'd1)];
+  end
+
+  // Window of x-1 to x+1, then y-1 to y+1, both modulo 8
+  for (genvar dx = 0; dx < 3; dx++) begin : window_x
+    assign column_x[dx] = data_x + 3'(dx) - 3'd1;
+    assign region_columns[dx*16 +: 16] = region[column_x[dx]*16 +: 16];
+    for (genvar dy = 0; dy < 3; dy++) begin : window_y
+      if (dx == 0) begin : row
+        assign row_y[dy] = data_y + 3'(dy) - 3'd1;
       end
+      assign region_window[dx*6 + dy*2 +: 2] = region_columns[dx*16 + row_y[dy]*2 +: 2];
     end
   end
 
   // The three z layers take one layer of one brick and two of the other,
   // chosen by z[0].
-  always_comb begin
-    logic [2:0][2:0][1:0] lower;
-    lower = lower_window;
-    for (int dx = 0; dx < 3; dx++) begin
-      for (int dy = 0; dy < 3; dy++) begin
-        if (data_code[2]) begin
-          assembled[dy*3 + dx]      = lower[dx][dy][0];
-          assembled[9 + dy*3 + dx]  = lower[dx][dy][1];
-          assembled[18 + dy*3 + dx] = region_window[dx][dy][0];
-        end else begin
-          assembled[dy*3 + dx]      = lower[dx][dy][1];
-          assembled[9 + dy*3 + dx]  = region_window[dx][dy][0];
-          assembled[18 + dy*3 + dx] = region_window[dx][dy][1];
-        end
-      end
+  for (genvar dx = 0; dx < 3; dx++) begin : layer_x
+    for (genvar dy = 0; dy < 3; dy++) begin : layer_y
+      assign assembled[dy*3 + dx] =
+        data_code[2] ? lower_window[dx*6 + dy*2] : lower_window[dx*6 + dy*2 + 1];
+      assign assembled[9 + dy*3 + dx] =
+        data_code[2] ? lower_window[dx*6 + dy*2 + 1] : region_window[dx*6 + dy*2];
+      assign assembled[18 + dy*3 + dx] =
+        data_code[2] ? region_window[dx*6 + dy*2] : region_window[dx*6 + dy*2 + 1];
     end
   end
 
@@ -885,7 +884,11 @@ module neighbor_atlas (
         if (take_walk | (input_word[9:5] != walk_group)) begin
           group_summary <= '0;
         end
-        walk_state <= issue_from_input ? WALK_SCAN : WALK_HOLD;
+        if (issue_from_input) begin
+          walk_state <= WALK_SCAN;
+        end else begin
+          walk_state <= WALK_HOLD;
+        end
       end else begin
         case (walk_state)
           WALK_IDLE: begin
