@@ -27,11 +27,15 @@
   ],
   "bench": {
     "top": "ocd_tb",
-    "files": ["tb/models/fakeregfile_128x64.sv", "tb/models/fakeregfile_64x64.sv", "tb/ocd_tb.sv"],
+    "files": ["tb/models/fakeregfile_128x64.sv", "tb/models/fakeregfile_64x64.sv", "tb/models/fakeram7_256x32.sv",
+              "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/ocd_tb.sv"],
     "inc": [],
+    "timescale": "1ns/1ps",
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=tree", "+test=stalls +seed=1", "+test=stalls +seed=2 +axiphase=1",
+                 "+test=tkeep", "+test=underrun", "+test=hazards", "+test=axil", "+test=phase +axiphase=1",
+                 "+test=resets +seed=3", "+test=resets +seed=4 +axiphase=1", "+test=small_large"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ocd_model.py",

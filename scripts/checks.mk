@@ -2,3 +2,93 @@
 # checks.mk
 # Project checks of targets that sign-off does not measure
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+CHECK_RESULTS    ?= $(FLOW_RESULTS)
+CHECK_ODB        ?= $(CHECK_RESULTS)/6_final.odb
+CHECK_SPEF       ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_FLOORPLAN  ?= $(CHECK_RESULTS)/2_floorplan.odb
+CHECK_DIR        ?= build/sta/checks
+
+# Eight single-port macros with clk, sixteen register files with rclk and wclk
+CHECK_MACROS      = fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
+MACRO_CLOCK_PINS ?= 40
+MODE_SDC_func     = constraints/ocd_engine.func.sdc
+MODE_SDC_shift    = constraints/ocd_engine.shift.sdc
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+INSERTION_LIMIT_PS  = 350
+SKEW_LIMIT_PS       = 80
+HOLD_LIMIT_PCT      = 10
+SLVT_LIMIT_PCT      = 25
+UTILIZATION_PCT     = 53
+UTILIZATION_TOL_PCT = 1
+
+OPENROAD_CHECK = openroad -no_init -no_splash -threads 4 -exit
+CLOCK_CHECKS   = python3 scripts/clock_checks.py
+
+.PHONY: checks check-clock-insertion check-clock-skew clock-arrival-table \
+	check-clock-slew check-hold-buffers check-slvt check-utilization
+
+checks: check-clock-insertion check-clock-skew clock-arrival-table \
+	check-clock-slew check-hold-buffers check-slvt check-utilization
+
+# ----------------------------------------------------------------------------
+# Clock timing, one run for each mode and corner
+# ----------------------------------------------------------------------------
+
+# A CTS database without routing gets parasitics estimated from placement:
+# make checks CHECK_ODB=.../4_cts.odb CHECK_SPEF=
+CLOCK_RUN_DIR = $(CHECK_DIR)/clock/$(basename $(notdir $(CHECK_ODB)))
+
+$(CLOCK_RUN_DIR)/%.tsv: $(CHECK_ODB) $(CHECK_SPEF) $(MODE_SDC_func) $(MODE_SDC_shift) \
+		scripts/timing_setup.tcl scripts/clock_sinks.tcl
+	@mkdir -p $(dir $@)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF='$(CHECK_SPEF)' \
+	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
+	CHECK_SDC='$(MODE_SDC_$(word 1,$(subst _, ,$*)))' CHECK_MACROS='$(CHECK_MACROS)' \
+	CHECK_CLOCK_PORT=clk CHECK_OUT=$@.partial \
+	$(OPENROAD_CHECK) scripts/clock_sinks.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+	mv $@.partial $@
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+check-clock-insertion: $(CLOCK_RUN_DIR)/func_SS.tsv $(CLOCK_RUN_DIR)/func_FF.tsv
+	$(CLOCK_CHECKS) insertion --limit $(INSERTION_LIMIT_PS) \
+		--report $(CHECK_DIR)/clock_insertion.rpt $^
+
+check-clock-skew: $(CLOCK_RUN_DIR)/func_SS.tsv $(CLOCK_RUN_DIR)/func_FF.tsv
+	$(CLOCK_CHECKS) skew --limit $(SKEW_LIMIT_PS) \
+		--report $(CHECK_DIR)/clock_skew.rpt $^
+
+clock-arrival-table: $(CLOCK_RUN_DIR)/func_SS.tsv $(CLOCK_RUN_DIR)/func_FF.tsv
+	$(CLOCK_CHECKS) arrival --macro-pins $(MACRO_CLOCK_PINS) --database $(CHECK_ODB) \
+		--csv $(CHECK_DIR)/clock_arrival.csv --rst $(CHECK_DIR)/clock_arrival.rst $^
+
+check-clock-slew: $(foreach mode,func shift,$(foreach corner,SS TT FF,$(CLOCK_RUN_DIR)/$(mode)_$(corner).tsv))
+	$(CLOCK_CHECKS) slew --report $(CHECK_DIR)/clock_slew.rpt $^
+
+# ----------------------------------------------------------------------------
+# Cells and floorplan
+# ----------------------------------------------------------------------------
+
+check-hold-buffers: $(CHECK_ODB)
+	CHECK_ODB=$< CHECK_LIMIT_PCT=$(HOLD_LIMIT_PCT) CHECK_REPORT=$(CHECK_DIR)/hold_buffers.rpt \
+	$(OPENROAD_CHECK) scripts/hold_buffers.tcl
+
+check-slvt: $(CHECK_ODB)
+	CHECK_ODB=$< CHECK_LIMIT_PCT=$(SLVT_LIMIT_PCT) CHECK_REPORT=$(CHECK_DIR)/slvt_share.rpt \
+	$(OPENROAD_CHECK) scripts/slvt_share.tcl
+
+check-utilization: $(CHECK_FLOORPLAN)
+	CHECK_ODB=$< CHECK_TARGET_PCT=$(UTILIZATION_PCT) CHECK_TOLERANCE_PCT=$(UTILIZATION_TOL_PCT) \
+	CHECK_REPORT=$(CHECK_DIR)/utilization.rpt $(OPENROAD_CHECK) scripts/utilization.tcl

@@ -1,0 +1,84 @@
+# ============================================================================
+# ocd_engine.toml
+# Sign-off configuration of the decoder engine
+# ============================================================================
+
+include = "signoff/ocd_engine.limits.toml"
+design = "design.json"
+
+# ----------------------------------------------------------------------------
+# Build results
+# ----------------------------------------------------------------------------
+
+# Results of the flow's base variant. Another build is judged with
+# -D results=FOLDER.
+[vars]
+results = "build/flow/results/asap7/ocd_engine/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Gate simulation uses the bench's own models. The kit's register file
+# models have other ports than the LEF and Liberty.
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ocd_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ocd_engine.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the scan ports off"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, each into a two-register synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["shift"]
+reason = "the synchronizers are not scan registers, so in shift they keep their structure and sample the resets on scan_clk"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
