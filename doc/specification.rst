@@ -617,6 +617,152 @@ the walker's issue and written at the end of the cycle of bin 7, and
 by the RTL but costs one cycle per node. The value is chosen from the cell
 count of trial synthesis.
 
+9.7 Model check
+---------------
+
+The decode pipeline of sections 9.1 to 9.3 is checked cycle by cycle with an
+explicit-state model (``murphi/window.m``), run by ``make model`` with
+Rumur. The model holds the slots in age order, the front end from issue to
+P, the map and probability tables of each lane as arrays, one read port per
+table that serves the oldest request, read data that arrives in the cycle
+after the read, the staged words, the lane writes one cycle after each bin,
+and rules 1 to 3 on slot copies, read data and staged words. The walker's
+issue, the patterns at P, the bin values and the bit window condition are
+free choices in every cycle, so every timing of issue and of B is explored.
+A sequential model beside the pipeline applies each bin's update at once, in
+decode order.
+
+The model is reduced to the sizes below.
+
+=================================== ============ ==============================
+Item                                Engine       Model
+=================================== ============ ==============================
+slots (``LOOKAHEAD``)               3 to 6       3
+bin cycles per node                 8            4
+lanes with tables                   8            2, at bin positions 1 and 3
+lane write to next bin in the lane  7            3
+issue to P                          5            5
+map rows x entries per row          128 x 4      2 x 2
+patterns                            512          3
+reduced contexts                    64           2
+probabilities per word              4            2
+probability values                  65,536       3
+adaptation state values             1,024        2
+nodes per slice                     any          4
+=================================== ============ ==============================
+
+Four bin cycles are the fewest in which a repeated read is staged before the
+bin. It is issued in the cycle after the write, and its data arrives and is
+staged one cycle later. The lanes share no table and no port, so a lane
+affects another only by delaying B, and the free bit window condition
+already delays B by any number of cycles. Two lanes therefore stand for all
+eight. The lane at position 3 is the last of its node, whose write meets the
+next node's first bin, and the lane at position 1 gives it the sibling bit
+bit(i-2).
+
+The updates are abstract. A bin of 1 moves the pattern to the other reduced
+context, every write toggles the adaptation state, and a probability p
+becomes (p + 1 + bin) mod 3. Every write therefore changes both the entry and
+the probability, so a copy that misses one write differs from the sequential
+model. A slice starts from the initialization values of section 8.3, in which
+both map rows have reduced context 0 because they share ``pattern[8:3]``.
+
+The model checks that every bin sees the map entry and probability of the
+sequential model from a staged word of the entry's row, that the tables equal
+the sequential model once the pending write is applied, that nodes begin and
+lanes decode and write in node order, that no lane reads in its write cycle,
+and that no repeated read is outstanding at the slot's bin. A state in which
+no choice changes the state is reported as a deadlock. Within a slice every
+change of state is progress, so the only loop in the state graph passes
+through the end of a slice, and the pipeline therefore always drains. A
+separate run with the checker's liveness property, that an empty pipeline can
+be reached from every state, passed with a one-value adaptation state, which
+changes no control decision (3,110,512 states in 190 s). That run is not part
+of ``make model``. Sixteen cover points, one for each forwarding case, port
+conflict and full-slot condition, must each be reached, or the run fails.
+
+The result of ``make model`` is given below. The run fails if it takes more
+than 300 s.
+
+============== ============= ============================ ======================
+States         Rules fired   Time                         Result
+============== ============= ============================ ======================
+9,290,271      15,405,012    about 140 s on two threads   no error, all cover
+                                                          points reached
+============== ============= ============================ ======================
+
+Sections 9.1 to 9.3 leave the points below open. The rules that close them
+are part of this specification.
+
+1. A slot freed at the end of cycle t can be taken by the walker in cycle
+   t+1.
+2. A map read serves one slot only.
+3. A probability read can be issued from the cycle after the map data
+   arrives.
+4. A probability read serves every slot that waits for its row in the cycle
+   in which the read is issued, first and repeated reads alike, and each of
+   these slots has then issued its read. A slot that starts to wait in a
+   later cycle issues a read of its own.
+5. Read data that arrives in cycle t counts toward B from cycle t+1. A first
+   read whose data rule 3 discards counts as returned, and B never waits for
+   a repeated read.
+6. Rule 3 also applies to a slot whose read is in flight, whose data is then
+   discarded, and to a slot whose repeated read is outstanding, which then
+   reads the row of the new context.
+7. A word that the staged word takes at the end of a write cycle includes
+   that cycle's write.
+8. A word that rule 3 invalidates in the cycle in which it is staged is staged
+   all the same, and the data of the repeated read replaces it.
+9. For the first node of a slice, the staged word takes the node's word as
+   soon as that word is available.
+10. Rule 2 matches a slot's word by the row from which it was read. A match
+    by the slot's reduced context at the start of the cycle gives the same
+    result and passes the same check.
+
+Each case below fails when the forwarding rule named is left out for the copy
+named, or for cases 5 and 6 when rule 6 or 4 above is read the other way. Each
+must be covered by a testbench test. Lane i of node N writes in cycle
+w = B(N) + i + 1.
+
+===== ================== ======================================================
+Case  Rule               Sequence
+===== ================== ======================================================
+1     2, staged word     N and N+1 have the same pattern in lane i, and N+1's
+                         word is read before w. The staged word takes it at the
+                         end of w and must include N's write.
+2     2, read data       N+2 has another pattern with N's reduced context in
+                         lane i. Its probability read is issued in w-1 and
+                         returns in w, and must take N's write.
+3     1, read data       N+1's map read of N's row is issued in w-1 and returns
+                         in w. N's bin is 0, so only the adaptation state
+                         changes, and N+1 must get the new entry.
+4     3, staged word     N and N+1 share a pattern, N's bin changes the reduced
+                         context, and N+1's word is read before w. The staged
+                         word takes the old row at the end of w, and the
+                         repeated read returns in w+2 and must replace it
+                         before bin i of N+1.
+5     3, read data       As case 4, with N+1's first read issued in w-1 and
+                         its data arriving in w. That read must be repeated.
+6     shared read        N+1 reads row c in w-1, N+2 has N's pattern, gets its
+                         entry in w-1 and waits for row c from w, and N's write
+                         changes the pattern's context. N+2 must not take the
+                         data of row c.
+===== ================== ======================================================
+
+A separate run with four slots and four nodes reached forwarding over three
+nodes and found no error (14,265,008 states in 264 s). It cannot reach a
+walker held by full slots, and is not part of ``make model``.
+
+The model leaves out ``LOOKAHEAD`` of 2 and above 4, and with it forwarding
+over four or more nodes. It leaves out the eight-bin schedule and its
+seven-cycle gap, lanes at the other bin positions, bit(i-4), slices of more
+than four nodes, and tables written through the AXI port before a slice. The
+arithmetic decoder, the bit window, the output queue and its credits, the
+atlas and the pattern former appear only as the free choices above. Table
+access, initialization and resets are not modeled. The decoder reads the
+staged word in the cycle of the bin, so a selection of the probability ahead
+of that cycle is checked only in simulation.
+
 10. Latency and Throughput
 ==========================
 
