@@ -92,3 +92,16 @@ check-slvt: $(CHECK_ODB)
 check-utilization: $(CHECK_FLOORPLAN)
 	CHECK_ODB=$< CHECK_TARGET_PCT=$(UTILIZATION_PCT) CHECK_TOLERANCE_PCT=$(UTILIZATION_TOL_PCT) \
 	CHECK_REPORT=$(CHECK_DIR)/utilization.rpt $(OPENROAD_CHECK) scripts/utilization.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The latest of 6_final, 5_route, 4_cts and 3_place, unless SCAN_ODB names one
+SCAN_ODB ?=
+
+.PHONY: scan-flush
+
+scan-flush:
+	python3 scripts/scan_flush.py --results $(FLOW_RESULTS) --work build/scan \
+		$(if $(SCAN_ODB),--database $(SCAN_ODB))
