@@ -2,3 +2,54 @@
 # flow.mk
 # OpenROAD flow targets
 # ============================================================================
+
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 8
+LOOKAHEAD    ?= 4
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ocd_engine/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/ocd_engine/$(FLOW_VARIANT)
+
+# The platform sets its own DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin, and flops of the other
+# thresholds so that repair keeps every flop LVT.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) LOOKAHEAD=$(LOOKAHEAD) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place place-check place-image
+
+# Any other flow target, such as flow-do-3_3_place_gp to repeat one step
+flow-%:
+	$(ORFS) $*
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# CI: through global placement, then the design and floorplan checks
+FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
+
+place-check:
+	timeout 900 $(ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
+	timeout 300 $(call FLOW_RUN,flow/place_check.tcl)
+	timeout 300 $(call FLOW_RUN,scripts/check_floorplan.tcl)
+
+# Placement picture for runs/
+IMAGE_ODB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
+IMAGE_PNG ?= $(CURDIR)/runs/$(FLOW_VARIANT).png
+
+place-image:
+	FLOW_ODB=$(IMAGE_ODB) FLOW_IMAGE=$(IMAGE_PNG) timeout 300 xvfb-run -a -s "-screen 0 1600x1200x24" \
+	  openroad -gui -no_init $(CURDIR)/flow/placement_image.tcl
+	convert $(IMAGE_PNG) -resize 480x -colors 8 -strip $(IMAGE_PNG)
+	test -s $(IMAGE_PNG)

@@ -164,18 +164,46 @@ if { $macro_faults == 0 } {
 # Keep-outs
 # ----------------------------------------------------------------------------
 
+# The rows are cut at the keep-outs, so no row may enter one. Movable cells
+# are judged as well once they are legal, that is on row sites; before
+# detailed placement they sit where the global placer left them.
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+proc in_keepout { box keepout halo_x halo_y } {
+  return [expr {[$box xMin] < [$keepout xMax] + $halo_x && [$keepout xMin] - $halo_x < [$box xMax]
+                && [$box yMin] < [$keepout yMax] + $halo_y && [$keepout yMin] - $halo_y < [$box yMax]}]
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set legal 1
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"
+       && ([[$inst getBBox] xMin] - [$core xMin]) % $site_width != 0 } {
+    set legal 0
+    break
+  }
+}
+
 set intruders 0
+foreach row [$block getRows] {
+  foreach macro $macros {
+    if { [in_keepout [$row getBBox] [$macro getBBox] $halo_x $halo_y] } {
+      incr intruders
+      if { $intruders <= 5 } {
+        fail keepout "row [$row getName] enters the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" } {
     continue
   }
-  set box [$inst getBBox]
+  if { !$legal && [$inst getPlacementStatus] eq "PLACED" } {
+    continue
+  }
   foreach macro $macros {
-    set keepout [$macro getBBox]
-    if { [$box xMin] < [$keepout xMax] + $halo_x && [$keepout xMin] - $halo_x < [$box xMax]
-         && [$box yMin] < [$keepout yMax] + $halo_y && [$keepout yMin] - $halo_y < [$box yMax] } {
+    if { [in_keepout [$inst getBBox] [$macro getBBox] $halo_x $halo_y] } {
       incr intruders
       if { $intruders <= 5 } {
         fail keepout "[$inst getName] lies within the keep-out of [$macro getName]"
@@ -183,10 +211,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set judged [expr {$legal ? "rows and all cells" : "rows and fixed cells (movable cells not yet legal)"}]
 if { $intruders == 0 } {
-  pass keepout [format "no cell within %.2f x %.2f um of a macro" [microns $halo_x] [microns $halo_y]]
+  pass keepout [format "no intrusion within %.2f x %.2f um of a macro, %s" \
+    [microns $halo_x] [microns $halo_y] $judged]
 } elseif { $intruders > 5 } {
-  fail keepout "$intruders cells in keep-outs in all"
+  fail keepout "$intruders intrusions in keep-outs in all"
 }
 
 # ----------------------------------------------------------------------------
@@ -293,6 +323,15 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   }
 }
+set other_threshold 0
+foreach inst $scan_flops {
+  if { ![string match *_ASAP7_75t_L [[$inst getMaster] getName]] } {
+    incr other_threshold
+  }
+}
+if { $other_threshold > 0 } {
+  fail chains "$other_threshold scan flops are not LVT"
+}
 set synchronizer_flops [expr {2 * [llength $::env(RESET_PORTS)]}]
 if { [llength $plain_flops] != $synchronizer_flops } {
   fail chains "[llength $plain_flops] flops are not scan flops, expected the $synchronizer_flops of the\
@@ -363,7 +402,7 @@ if { $stitched != [llength $scan_flops] } {
   fail chains "$stitched flops on chains, [llength $scan_flops] scan flops placed"
 }
 if { [lsearch -exact $failures chains] < 0 } {
-  pass chains "$chain_count chains of [lsort -integer -unique $lengths] flops, [llength $plain_flops] synchronizer flops left plain"
+  pass chains "$chain_count chains of [lsort -integer -unique $lengths] LVT flops, [llength $plain_flops] synchronizer flops left plain"
 }
 
 # ----------------------------------------------------------------------------
