@@ -10,16 +10,16 @@ export FLOW_DIR := $(PROJECT_DIR)/flow
 # Design
 # ----------------------------------------------------------------------------
 
-export PLATFORM           = asap7
-export DESIGN_NAME        = ocd_engine
-export DESIGN_NICKNAME    = ocd_engine
+export PLATFORM                = asap7
+export DESIGN_NAME             = ocd_engine
+export DESIGN_NICKNAME         = ocd_engine
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
-export VERILOG_FILES     ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
-export SDC_FILE          ?= $(PROJECT_DIR)/constraints/ocd_engine.flow.sdc
+export VERILOG_FILES          ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SDC_FILE               ?= $(PROJECT_DIR)/constraints/ocd_engine.flow.sdc
 
-export LOOKAHEAD         ?= 4
-export VERILOG_TOP_PARAMS = LOOKAHEAD $(LOOKAHEAD)
+export LOOKAHEAD              ?= 4
+export VERILOG_TOP_PARAMS      = LOOKAHEAD $(LOOKAHEAD)
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -27,30 +27,30 @@ export VERILOG_TOP_PARAMS = LOOKAHEAD $(LOOKAHEAD)
 
 MACRO_NAMES = fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64
 
-export ADDITIONAL_LEFS    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
-export ADDITIONAL_LIBS    = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-export GDS_ALLOW_EMPTY    = fake.*
+export ADDITIONAL_LEFS         = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS         = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY         = fake.*
 
 # Flops and clock buffers take the first threshold voltage in the list.
-export ASAP7_USE_VT       = LVT RVT SLVT
-export CORNER             = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
 
 # The macros have one typical view, so both corners read the same file.
-export CORNERS            = slow fast
-export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 0
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 0
 
 # The stock adder map builds ripple chains of FAx1 and HAxp5 that miss the
 # core clock at this size, so adders are left to ABC.
-export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -59,31 +59,31 @@ export SYNTH_ARGS         = -noabc
 # Outline 1.2 : 1, core sized for 53% utilization at trial synthesis. The
 # core starts 8 rows above the die edge and is a multiple of 8 rows high, so
 # that a macro flush with either edge has its M4 pins on M4 tracks.
-export DIE_AREA           = 0 0 176.256 146.880
-export CORE_AREA          = 1.080 2.160 175.176 144.720
+export DIE_AREA                = 0 0 176.256 146.880
+export CORE_AREA               = 1.080 2.160 175.176 144.720
 
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export RESET_PORTS        = rst_n axil_rst_n
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan.tcl
+export RESET_PORTS             = rst_n axil_rst_n
 
-export MACRO_ROWS_HALO_X  = 1.0
-export MACRO_ROWS_HALO_Y  = 1.08
-export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X       = 1.0
+export MACRO_ROWS_HALO_Y       = 1.08
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY      = 0.62
-export GPL_TIMING_DRIVEN  = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
-export POST_RESIZE_TCL    = $(FLOW_DIR)/connect_supplies.tcl
-export SCAN_CHAIN_FILE    = $(RESULTS_DIR)/scan_chains.tsv
-export SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
+export PLACE_DENSITY           = 0.62
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place.tcl
+export POST_RESIZE_TCL         = $(FLOW_DIR)/connect_supplies.tcl
+export SCAN_CHAIN_FILE         = $(RESULTS_DIR)/scan_chains.tsv
+export SCAN_ENABLE_BUFFER      = BUFx6f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER  = M2
-export MAX_ROUTING_LAYER  = M7
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7

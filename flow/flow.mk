@@ -8,7 +8,6 @@ FLOW_VARIANT ?= base
 FLOW_CORES   ?= 8
 LOOKAHEAD    ?= 4
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ocd_engine/$(FLOW_VARIANT)
-FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/ocd_engine/$(FLOW_VARIANT)
 
 # The platform sets its own DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 is barred because it has no scan twin, and flops of the other
@@ -16,12 +15,13 @@ FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/ocd_engine/$(FLOW_VARIANT)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* \
 	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
+# ABC can hang under a long TMPDIR, so the flow gets /tmp.
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) LOOKAHEAD=$(LOOKAHEAD) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place place-check place-image
+.PHONY: synth floorplan place place-report place-check place-image
 
 # Any other flow target, such as flow-do-3_3_place_gp to repeat one step
 flow-%:
@@ -36,9 +36,13 @@ floorplan:
 place:
 	$(ORFS) place
 
-# CI: through global placement, then the design and floorplan checks
 FLOW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
+# Timing at SS and FF and the worst path of each unit, after detailed placement
+place-report:
+	$(call FLOW_RUN,flow/report_paths.tcl)
+
+# CI: through global placement, then the design and floorplan checks
 place-check:
 	timeout 900 $(ORFS) SKIP_REPORT_METRICS=1 3_3_place_gp
 	timeout 300 $(call FLOW_RUN,flow/place_check.tcl)

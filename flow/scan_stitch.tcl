@@ -4,7 +4,6 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set chain_count 8
 
 # ----------------------------------------------------------------------------
@@ -36,11 +35,8 @@ foreach entry $flops {
   set height [expr {$column % 2 == 0 ? $y : -$y}]
   lappend keyed [list $inst $column $height]
 }
-set ordered {}
-foreach entry [lsort -integer -index 2 $keyed] {
-  lappend ordered $entry
-}
-set ordered [lsort -integer -index 1 $ordered]
+# lsort is stable, so sorting by strip keeps the order within each strip
+set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
 
 # ----------------------------------------------------------------------------
 # Ports
@@ -60,24 +56,30 @@ proc port_net { name } {
   return $net
 }
 
-# The RTL ties every scan output low. The tie cells go, and the port moves
-# to the last flop of its chain.
+# The RTL ties every scan output low. The port leaves its tie net for the
+# last flop of its chain, and a tie cell left without loads goes.
 proc release_output { name } {
   set bterm [[ord::get_db_block] findBTerm $name]
   set net [$bterm getNet]
   if { $net eq "NULL" } {
     return
   }
+  set drivers {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]] } {
-      odb::dbInst_destroy $inst
-    } elseif { [$iterm isOutputSignal] } {
-      utl::error FLW 933 "Scan output $name is driven by [$inst getName]"
+    if { [$iterm isOutputSignal] } {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  foreach driver $drivers {
+    if { ![string match TIE* [[$driver getMaster] getName]] } {
+      utl::error FLW 933 "Scan output $name is driven by [$driver getName]"
     }
   }
   $bterm disconnect
-  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+  if { [llength [$net getITerms]] == [llength $drivers] && [llength [$net getBTerms]] == 0 } {
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
     odb::dbNet_destroy $net
   }
 }
@@ -88,8 +90,6 @@ proc netlist_name { inst } {
   return [string map {\\ {}} [$inst getName]]
 }
 
-set enable_loads {}
-
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
@@ -99,6 +99,7 @@ puts $chain_file "chain\tscan_in\tscan_out\tlength\tpolarity\tfirst\tlast"
 set order_file [open [file rootname $::env(SCAN_CHAIN_FILE)]_order.tsv w]
 puts $order_file "chain\tposition\tinstance"
 
+set enable_loads {}
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
 set next 0

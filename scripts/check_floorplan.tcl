@@ -386,6 +386,15 @@ foreach record $records {
       break
     }
   }
+  set drivers 0
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      incr drivers
+    }
+  }
+  if { $drivers != 1 } {
+    set broken "ends on scan_out\[$chain\] with $drivers drivers"
+  }
   set traced [expr {$inversions % 2 ? "inverting" : "non-inverting"}]
   if { $broken ne "" } {
     fail chains "chain $chain $broken"

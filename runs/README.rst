@@ -1,0 +1,43 @@
+.. ============================================================================
+.. README.rst
+.. Table of implementation runs
+.. ============================================================================
+
+==============================
+ocd_engine implementation runs
+==============================
+
+1. Runs
+=======
+
+Each run below has its own record in this folder. Timing is at SS (slow
+corner, 0.63 V, 100 C) for setup and FF for hold, from the flow SDC with 5%
+OCV and 35 ps of setup uncertainty, with ideal clocks and parasitics
+estimated from placement. Overflow is from a global route of the placed
+design. The SRAM macros have typical views only, so every timing figure is
+an estimate.
+
+The table lists the runs in order.
+
+================ ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
+Run              Stage      WNS (ps)   TNS (ps)     Hold     Overflow   DRC   Cell area  Cells    Util.  Run time
+                                                    (ps)                      (um2)
+================ ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
+synth_lookahead  synthesis  --         --           --       --         --    6,243      49,670   --     3 min
+place_1          3_5        -1,303.9   -2,752,856.7 -9.0     0          --    7,006      46,737   56.1%  16.6 min
+place_2          3_5        -6.4       -12.2        -8.9     0          --    6,964      46,864   56.0%  9.1 min
+place_3          3_5        -4.4       -4.4         -7.7     0          --    6,919      46,651   55.8%  16.0 min
+================ ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
+
+Cell area and cells leave out the 24 macros (6,928.8 um2) and the 5,282
+tap and end cells. Utilization counts cells, taps and macros over the core
+of 24,819 um2. No run has reached detailed routing, so there is no DRC
+count yet.
+
+2. Continuous integration
+=========================
+
+``make place-check`` runs the flow from a clean build through global
+placement, then ``flow/place_check.tcl`` and ``scripts/check_floorplan.tcl``.
+From a clean build it took 9.2 and 10.8 minutes in two runs on 8 threads,
+and passed both checks.
