@@ -385,20 +385,25 @@ order, so its bits are then known. The walker therefore follows the loader
 inside the cube being loaded, and the load of the next cube overlaps the
 decode of this one.
 
-A buffer is free once the last node of its cube has been fetched. Every
-word that the loader completes passes through a word queue of 16 entries,
-which writes one word per cycle into the banks of its cube's buffer when the
-fetch leaves the bank free. A new cube takes a free buffer if there is one.
-Otherwise it may start loading into the queue while both buffers are busy,
-and its words wait there until a buffer is free. The loader stalls when the
-queue is full. A node is walked only when every word up to that of its walk
-code has left the queue or is in the collect register.
+A buffer is free once the last node of its cube has been fetched. A new
+cube takes a free buffer if there is one. Otherwise, while both buffers are
+busy, it starts loading into a word queue of 16 entries, where the words
+that the loader completes wait in order. In the cycle after the older buffer
+is free, the waiting cube takes it, and the queue drains into its banks one
+word per cycle through the loader's write port, so the fetch keeps priority.
+The loader stalls when the queue is full. No further cube starts while a
+cube waits or the queue drains, and a word that the loader completes during
+the drain waits in the collect register. The walker starts on the buffer
+only once the queue is empty, so every word that a node needs has then left
+the queue or is in the collect register.
 
 The queue is sized by the cycle model of section 10.1. Without it, a large
 cube, then a one-node cube, then a cube whose first node is local
 (3, 3, 3) followed by the nodes with local codes 64 to 447 leaves the
 decoder idle for about 360 cycles, because the third cube can start loading
 only when the first buffer frees and its first node waits for code 448.
+Those codes fill 13 words, so with the queue the case runs without idle
+cycles.
 
 6.5 Neighbourhood
 -----------------

@@ -103,6 +103,10 @@ module neighbor_atlas (
   // Loader
   logic        load_buffer;
   logic        new_buffer;
+  logic        load_pending;
+  logic        load_closed;
+  logic [20:0] load_key;
+  logic [3:0]  load_depth;
   logic [1:0]  buffer_taken;
   logic [1:0]  buffer_closed;
   logic [1:0]  buffer_walked;
@@ -111,7 +115,10 @@ module neighbor_atlas (
   logic [20:0] cube_key [2];
   logic [14:0] load_last_code;
   logic        load_same;
+  logic        cube_start;
   logic        load_new;
+  logic        pending_start;
+  logic        promote;
   logic        load_now;
   logic        load_error;
   logic        close_load;
@@ -126,6 +133,14 @@ module neighbor_atlas (
   logic [9:0]  word_write_index;
   logic [31:0] word_write_data;
   logic        word_write_grant;
+
+  // Word queue and bank write port
+  logic        queue_busy;
+  logic        queue_draining;
+  logic        queue_drain;
+  logic        port_grant;
+  logic [9:0]  port_index;
+  logic [31:0] port_data;
 
   // Fetch
   logic        fetch1_valid;
@@ -309,34 +324,41 @@ module neighbor_atlas (
   logic        same_cube;
   logic        same_word;
   logic        input_loadable;
-  logic        can_take;
   logic [31:0] input_bit_mask;
 
   assign new_buffer = ~load_buffer;
-  assign cube_open  = buffer_taken[load_buffer] & ~buffer_closed[load_buffer];
+  assign cube_open  = ~load_closed;
 
   // A node that does not rise within its cube starts a new cube, so that it
   // is still walked and decoded.
   assign same_cube = cube_open &
                      (input_depth == receive_depth) &
-                     (input_morton[35:15] == cube_key[load_buffer]) &
+                     (input_morton[35:15] == load_key) &
                      (input_code > load_last_code);
   assign same_word = collect_valid & (collect_word == input_word);
 
   // No node is taken beyond the expected count, so the counts never wrap.
   assign input_loadable = input_valid & slice_active & ~receive_zero;
-  assign can_take = ~buffer_taken[new_buffer];
 
   assign word_write_request = collect_valid &
-                              (buffer_closed[load_buffer] | depth_complete |
+                              (load_closed | depth_complete |
                                (input_valid & ~(same_cube & same_word)));
   assign word_write_buffer  = load_buffer;
   assign word_write_index   = collect_word;
   assign word_write_data    = collect_bits;
 
-  assign load_same = input_loadable & same_cube & (same_word | ~collect_valid | word_write_grant);
-  assign load_new  = input_loadable & ~same_cube & can_take & (~collect_valid | word_write_grant);
-  assign load_now  = load_same | load_new;
+  // A new cube takes the free buffer, or else waits in the queue for the
+  // older buffer. The queue holds the words of one cube only, so a cube
+  // starts only once the last one's words have left it. The collect register
+  // of a waiting cube belongs to no buffer, so every check of the collect
+  // register against a buffer excludes it.
+  assign load_same     = input_loadable & same_cube & (same_word | ~collect_valid | word_write_grant);
+  assign cube_start    = input_loadable & ~same_cube & ~load_pending & ~queue_busy &
+                         (~collect_valid | word_write_grant);
+  assign load_new      = cube_start & ~buffer_taken[new_buffer];
+  assign pending_start = cube_start & buffer_taken[new_buffer];
+  assign load_now      = load_same | cube_start;
+  assign promote       = load_pending & ~buffer_taken[new_buffer];
 
   // Count rule, applied to the cube that holds the node loaded in this cycle
   assign close_load = previous_decoded & (receive_zero | (receive_one & load_now));
@@ -345,13 +367,17 @@ module neighbor_atlas (
   assign close_old = cube_open & ((input_valid & slice_active & ~same_cube) | close_load);
 
   assign load_error = (input_depth != receive_depth) |
-                      (received_any & ({cube_key[load_buffer], load_last_code} >= input_morton));
+                      (received_any & ({load_key, load_last_code} >= input_morton));
 
   assign input_bit_mask = 32'd1 << input_bit;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       load_buffer    <= 1'b1;
+      load_pending   <= 1'b0;
+      load_closed    <= 1'b1;
+      load_key       <= '0;
+      load_depth     <= '0;
       buffer_taken   <= '0;
       buffer_closed  <= '0;
       buffer_walked  <= '0;
@@ -365,6 +391,8 @@ module neighbor_atlas (
       collect_bits   <= '0;
     end else if (slice_start) begin
       load_buffer   <= 1'b1;
+      load_pending  <= 1'b0;
+      load_closed   <= 1'b1;
       buffer_taken  <= '0;
       buffer_closed <= '0;
       buffer_walked <= '0;
@@ -382,14 +410,35 @@ module neighbor_atlas (
         buffer_walked[walk_buffer] <= 1'b1;
       end
       if (close_old) begin
-        buffer_closed[load_buffer] <= 1'b1;
+        load_closed <= 1'b1;
+        if (~load_pending) begin
+          buffer_closed[load_buffer] <= 1'b1;
+        end
+      end
+      if (cube_start) begin
+        load_closed <= close_load;
+        load_key    <= input_morton[35:15];
+        load_depth  <= receive_depth;
       end
       if (load_new) begin
-        load_buffer                <= new_buffer;
-        buffer_taken[new_buffer]   <= 1'b1;
-        buffer_closed[new_buffer]  <= close_load;
-        cube_depth[new_buffer]     <= receive_depth;
-        cube_key[new_buffer]       <= input_morton[35:15];
+        load_buffer               <= new_buffer;
+        buffer_taken[new_buffer]  <= 1'b1;
+        buffer_closed[new_buffer] <= close_load;
+        cube_depth[new_buffer]    <= receive_depth;
+        cube_key[new_buffer]      <= input_morton[35:15];
+      end
+      if (pending_start) begin
+        load_pending <= 1'b1;
+      end
+
+      // Waiting cube takes the freed buffer
+      if (promote) begin
+        load_pending              <= 1'b0;
+        load_buffer               <= new_buffer;
+        buffer_taken[new_buffer]  <= 1'b1;
+        buffer_closed[new_buffer] <= load_closed | close_old;
+        cube_depth[new_buffer]    <= load_depth;
+        cube_key[new_buffer]      <= load_key;
       end
 
       // Collect register
@@ -415,9 +464,65 @@ module neighbor_atlas (
       buffer_free[b] = buffer_taken[b] & buffer_walked[b] &
                        ~(fetch1_valid & (fetch1_buffer == b[0])) &
                        ~(fetch2_valid & (fetch2_buffer == b[0])) &
-                       ~(collect_valid & (load_buffer == b[0]));
+                       ~(collect_valid & ~load_pending & (load_buffer == b[0]));
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Word queue
+  // --------------------------------------------------------------------------
+
+  // The queue holds, in order, the words of a cube that waits for a buffer.
+  // It fills only while the cube waits and drains only once the cube has
+  // taken its buffer, so a fill and a drain never meet. The head is always
+  // entry 0.
+  logic [41:0] queue_entry [16];
+  logic [4:0]  queue_count;
+  logic        queue_full;
+  logic        queue_write;
+
+  assign queue_busy     = (queue_count != 5'd0);
+  assign queue_full     = queue_count[4];
+  assign queue_draining = queue_busy & ~load_pending;
+  assign queue_write    = word_write_request & load_pending & ~queue_full;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      logic        load;
+      logic        shift;
+      logic        hold;
+      logic [41:0] next_entry;
+      load       = ~core_reset & queue_write & (queue_count[3:0] == 4'(i));
+      shift      = ~core_reset & queue_drain;
+      hold       = ~core_reset & ~load & ~queue_drain;
+      next_entry = (i < 15) ? queue_entry[(i + 1) % 16] : '0;
+      queue_entry[i] <= ({42{load}} & {word_write_index, word_write_data}) |
+                        ({42{shift}} & next_entry) |
+                        ({42{hold}} & queue_entry[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | slice_start) begin
+      queue_count <= '0;
+    end else if (queue_write) begin
+      queue_count <= queue_count + 5'd1;
+    end else if (queue_drain) begin
+      queue_count <= queue_count - 5'd1;
+    end
+  end
+
+  // The bank write port takes the queue head while the queue drains and the
+  // collect register otherwise.
+  logic [7:0] write_address;
+  logic [2:0] write_bank;
+  logic [2:0] collect_bank;
+
+  assign port_index    = queue_draining ? queue_entry[0][41:32] : word_write_index;
+  assign port_data     = queue_draining ? queue_entry[0][31:0] : word_write_data;
+  assign write_address = {port_index[9:3], port_index[0]};
+  assign write_bank    = {word_write_buffer, port_index[2:1]};
+  assign collect_bank  = {word_write_buffer, word_write_index[2:1]};
 
   // --------------------------------------------------------------------------
   // Written-word summaries
@@ -427,26 +532,22 @@ module neighbor_atlas (
   // bank address. Group bits mark the 32-word groups with a written word.
   logic [255:0] summary [8];
   logic [31:0]  summary_groups [2];
-  logic [7:0]   write_address;
-  logic [2:0]   write_bank;
   logic [255:0] write_address_select;
   logic [31:0]  write_group_select;
   logic [7:0]   summary_set;
   logic [1:0]   summary_keep;
 
-  assign write_address        = {word_write_index[9:3], word_write_index[0]};
-  assign write_bank           = {word_write_buffer, word_write_index[2:1]};
   assign write_address_select = 256'd1 << write_address;
-  assign write_group_select   = 32'd1 << word_write_index[9:5];
+  assign write_group_select   = 32'd1 << port_index[9:5];
 
   // The buffer taken in a cycle is never the one written in it, so clear
   // and set need no priority.
-  assign summary_keep[0] = ~core_reset & ~(load_new & (new_buffer == 1'b0));
-  assign summary_keep[1] = ~core_reset & ~(load_new & (new_buffer == 1'b1));
+  assign summary_keep[0] = ~core_reset & ~((load_new | promote) & (new_buffer == 1'b0));
+  assign summary_keep[1] = ~core_reset & ~((load_new | promote) & (new_buffer == 1'b1));
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      summary_set[j] = ~core_reset & word_write_grant & (write_bank == 3'(j));
+      summary_set[j] = ~core_reset & port_grant & (write_bank == 3'(j));
     end
   end
 
@@ -562,8 +663,8 @@ module neighbor_atlas (
       fetch_address[k] = {brick_z[3], by[2], bx[2], brick_z[2], by[1], bx[1], brick_z[1], brick_z[0]};
       fetch_bank_word[k] = {brick_z[3], by[2], bx[2], brick_z[2], by[1], bx[1], brick_z[1],
                             by[0], bx[0], brick_z[0]};
-      fetch_collect[k] = fetch_bank_valid[k] & collect_valid & (load_buffer == fetch_buffer) &
-                         (collect_word == fetch_bank_word[k]);
+      fetch_collect[k] = fetch_bank_valid[k] & collect_valid & ~load_pending &
+                         (load_buffer == fetch_buffer) & (collect_word == fetch_bank_word[k]);
     end
   end
 
@@ -594,15 +695,28 @@ module neighbor_atlas (
   logic [7:0]  bank_enable;
   logic [7:0]  bank_address [8];
 
-  assign walk_bank = {walk_buffer, walk_word[2:1]};
-  assign word_write_grant = word_write_request & ~fetch_hold[write_bank] & ~walk_read[write_bank];
-
+  assign walk_bank  = {walk_buffer, walk_word[2:1]};
   assign fetch_hold = fetch_active ? (fetch_buffer ? 8'hF0 : 8'h0F) : 8'h00;
+
+  // The collect register reaches the port only while the queue is empty,
+  // and its grant is formed from its own bank to keep the loader's path
+  // short.
+  assign port_grant       = (queue_draining | (word_write_request & ~load_pending)) &
+                            ~fetch_hold[write_bank] & ~walk_read[write_bank];
+  assign queue_drain      = port_grant & queue_draining;
+  assign word_write_grant = queue_write |
+                            (word_write_request & ~load_pending & ~queue_busy &
+                             ~fetch_hold[collect_bank] & ~walk_read[collect_bank]);
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      walk_read[j]   = walk_read_grant & (walk_bank == 3'(j));
-      bank_write[j]  = word_write_request & (write_bank == 3'(j)) & ~fetch_hold[j] & ~walk_read[j];
+      walk_read[j] = walk_read_grant & (walk_bank == 3'(j));
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      bank_write[j]  = port_grant & (write_bank == 3'(j));
       bank_enable[j] = fetch_read[j] | walk_read[j] | bank_write[j];
       if (fetch_hold[j]) begin
         bank_address[j] = fetch_address[j % 4];
@@ -620,7 +734,7 @@ module neighbor_atlas (
       .enable       (bank_enable[j]),
       .write_enable (bank_write[j]),
       .address      (bank_address[j]),
-      .write_data   (word_write_data),
+      .write_data   (port_data),
       .read_data    (bank_read_data[j])
     );
   end
@@ -789,7 +903,7 @@ module neighbor_atlas (
   logic [14:0] next_candidate;
 
   assign walk_index      = {walk_group, walk_word};
-  assign collect_in_walk = collect_valid & (load_buffer == walk_buffer);
+  assign collect_in_walk = collect_valid & ~load_pending & (load_buffer == walk_buffer);
   assign word_in_collect = collect_in_walk & (collect_word == walk_index);
   assign scan_bits       = (word_in_collect ? collect_bits : walk_bits) & mask_from(bit_from);
   assign scan_words      = group_summary & mask_from(word_from);
@@ -807,7 +921,7 @@ module neighbor_atlas (
   // When the walker has found every loaded node, the node loaded in this
   // cycle is the next one.
   assign take_walk = load_new & (new_buffer == walk_buffer);
-  assign load_walk = load_same & (load_buffer == walk_buffer);
+  assign load_walk = load_same & ~load_pending & (load_buffer == walk_buffer);
   assign caught_up = ((walk_state == WALK_IDLE) & take_walk) |
                      ((walk_state == WALK_SCAN) & nothing_found & load_walk);
   // Only an idle walker issues straight from the input register. A walker
@@ -818,7 +932,9 @@ module neighbor_atlas (
                             issue_allowed & ~fetch1_valid;
 
   // A node loaded into the same cube always rises above the last one, so the
-  // two limit compares run in parallel and the load only selects.
+  // two limit compares run in parallel and the load only selects. While a
+  // cube waits in the queue, these terms describe the waiting cube, but the
+  // walker's own cube is then closed and they change nothing.
   assign walk_closing       = (load_buffer == walk_buffer) & close_old;
   assign limit_passed       = (load_last_code >= candidate_limit) |
                               (load_same & (input_code >= candidate_limit));
@@ -842,7 +958,7 @@ module neighbor_atlas (
     end
   end
 
-  assign write_in_walk  = word_write_grant & (word_write_buffer == walk_buffer);
+  assign write_in_walk  = port_grant & (word_write_buffer == walk_buffer);
   assign next_candidate = caught_up ? input_code : {walk_index, lowest_set(scan_bits)};
 
   always_ff @(posedge clk) begin
@@ -862,11 +978,11 @@ module neighbor_atlas (
     end else begin
 
       // Words written ahead of the walker
-      if (write_in_walk & (word_write_index[9:5] == walk_group)) begin
-        group_summary[word_write_index[4:0]] <= 1'b1;
+      if (write_in_walk & (port_index[9:5] == walk_group)) begin
+        group_summary[port_index[4:0]] <= 1'b1;
       end
-      if (write_in_walk & (word_write_index == walk_index)) begin
-        walk_bits <= word_write_data;
+      if (write_in_walk & (port_index == walk_index)) begin
+        walk_bits <= port_data;
       end
 
       if (caught_up | ((walk_state == WALK_SCAN) & found_bit)) begin
@@ -892,7 +1008,8 @@ module neighbor_atlas (
       end else begin
         case (walk_state)
           WALK_IDLE: begin
-            if (buffer_taken[walk_buffer] & ~buffer_walked[walk_buffer]) begin
+            if (buffer_taken[walk_buffer] & ~buffer_walked[walk_buffer] &
+                ~(queue_draining & (load_buffer == walk_buffer))) begin
               walk_group    <= '0;
               walk_word     <= '0;
               bit_from      <= 6'd32;
@@ -933,8 +1050,8 @@ module neighbor_atlas (
           WALK_GROUP: begin
             if (~fetch_active) begin
               group_summary <= group_loaded |
-                               ((write_in_walk & (word_write_index[9:5] == target_group)) ?
-                                (32'd1 << word_write_index[4:0]) : 32'd0);
+                               ((write_in_walk & (port_index[9:5] == target_group)) ?
+                                (32'd1 << port_index[4:0]) : 32'd0);
               walk_group <= target_group;
               walk_word  <= '0;
               bit_from   <= 6'd32;
