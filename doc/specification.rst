@@ -619,8 +619,10 @@ the walker's issue and written at the end of the cycle of bin 7, and
 ----------
 
 ``LOOKAHEAD`` is a parameter of ``ocd_engine`` from 3 to 6. Two is accepted
-by the RTL but costs one cycle per node. The value is chosen from the cell
-count of trial synthesis.
+by the RTL but costs one and a half cycles per node. The value is chosen from
+the cell count of trial synthesis, nearest 50,000 cells. With the atlas word
+queue in, flat synthesis gives 48,103 cells at ``LOOKAHEAD`` = 3 and 54,071
+at 4 (run synth_lookahead_2), so the engine is built with 3 slots.
 
 9.7 Model check
 ---------------

@@ -18,7 +18,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(P
 export VERILOG_FILES          ?= $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
 export SDC_FILE               ?= $(PROJECT_DIR)/constraints/ocd_engine.flow.sdc
 
-export LOOKAHEAD              ?= 4
+export LOOKAHEAD              ?= 3
 export VERILOG_TOP_PARAMS      = LOOKAHEAD $(LOOKAHEAD)
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_CORES   ?= 8
-LOOKAHEAD    ?= 4
+LOOKAHEAD    ?= 3
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/ocd_engine/$(FLOW_VARIANT)
 
 # The platform sets its own DONT_USE_CELLS, so the list goes on the command

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ocd_engine #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 3
 ) (
   input  logic        clk,
   input  logic        axi_phase,

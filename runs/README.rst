@@ -19,15 +19,16 @@ an estimate.
 
 The table lists the runs in order.
 
-================ ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
-Run              Stage      WNS (ps)   TNS (ps)     Hold     Overflow   DRC   Cell area  Cells    Util.  Run time
-                                                    (ps)                      (um2)
-================ ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
-synth_lookahead  synthesis  --         --           --       --         --    6,243      49,670   --     3 min
-place_1          3_5        -1,303.9   -2,752,856.7 -9.0     0          --    7,006      46,737   56.1%  16.6 min
-place_2          3_5        -6.4       -12.2        -8.9     0          --    6,964      46,864   56.0%  9.1 min
-place_3          3_5        -4.4       -4.4         -7.7     0          --    6,919      46,651   55.8%  16.0 min
-================ ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
+================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
+Run               Stage      WNS (ps)   TNS (ps)     Hold     Overflow   DRC   Cell area  Cells    Util.  Run time
+                                                     (ps)                      (um2)
+================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
+synth_lookahead   synthesis  --         --           --       --         --    6,243      49,670   --     3 min
+place_1           3_5        -1,303.9   -2,752,856.7 -9.0     0          --    7,006      46,737   56.1%  16.6 min
+place_2           3_5        -6.4       -12.2        -8.9     0          --    6,964      46,864   56.0%  9.1 min
+place_3           3_5        -4.4       -4.4         -7.7     0          --    6,919      46,651   55.8%  16.0 min
+synth_lookahead_2 synthesis  --         --           --       --         --    6,119      48,103   --     3 min
+================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2) and the 5,282
 tap and end cells. Utilization counts cells, taps and macros over the core
