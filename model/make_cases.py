@@ -10,10 +10,10 @@ import random
 import sys
 
 from ocd_context import (LANES, TABLE_MAP, TABLE_PROBABILITY, NodeLimitError,
-                         map_row, morton_decode, pack_entry, replace16,
-                         table_address)
+                         Tables, code_slice, map_row, morton_decode,
+                         morton_encode, pack_entry, replace16, table_address)
 from ocd_encoder import encode_slice
-from ocd_model import decode_slice
+from ocd_model import ArithmeticDecoder, decode_slice
 import scenes
 
 CASE_NAMES = (
@@ -29,11 +29,14 @@ CASE_NAMES = (
     "hazard_plane",
     "hazard_grid",
     "small_large",
+    "bit_window",
+    "buffer_reuse",
 )
 
 MAGIC = 0x0CD0CA5E00000001
 FLAG_UNDERRUN = 1
 FLAG_EMPTY_LAST_BEAT = 2
+FLAG_START_POSITIONS = 4
 MAX_WORDS = 1 << 17
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -46,7 +49,8 @@ DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases")
 
 class CaseDefinition:
     def __init__(self, name, scene, first_depth, last_depth, presets=(),
-                 padding=0, cut=0, empty_last_beat=False):
+                 padding=0, cut=0, empty_last_beat=False,
+                 start_positions=False):
         self.name = name
         self.scene = scene
         self.first_depth = first_depth
@@ -56,6 +60,7 @@ class CaseDefinition:
         self.padding = padding
         self.cut = cut
         self.empty_last_beat = empty_last_beat
+        self.start_positions = start_positions
 
 
 def natural_length(scene, first_depth, last_depth):
@@ -119,6 +124,37 @@ def boundary_presets(scene, first_depth, last_depth):
     return presets
 
 
+def buffer_reuse_scene(seed=11):
+    # Depth 7 is the host's depth. Eight cubes in Morton order alternate
+    # two dense and two sparse, so each sparse cube takes a buffer whose
+    # banks still hold a dense cube's words. Every sparse cube writes address
+    # 0x6F of each bank, and its nodes at z = 13 have neighbours at z = 14
+    # only in the dense cube's words, which must read as empty.
+    rng = random.Random(seed)
+    occupancies = {}
+    for cube in range(8):
+        base = [32 * (cube >> axis & 1) for axis in range(3)]
+        nodes = set()
+        if cube & 2 == 0:
+            for x in range(22, 32):
+                for y in range(22, 32):
+                    for z in range(4, 18):
+                        if rng.random() < 0.35:
+                            nodes.add((x, y, z))
+        else:
+            for x in (25, 29):
+                for y in (25, 29):
+                    nodes.add((x, y, 6))
+            for x in range(22, 32):
+                for y in range(22, 32):
+                    if rng.random() < 0.3:
+                        nodes.add((x, y, 13))
+        for x, y, z in nodes:
+            code = morton_encode(base[0] + x, base[1] + y, base[2] + z)
+            occupancies[code] = rng.randrange(1, 256)
+    return scenes.scene_from_occupancies(occupancies, 7, "buffer_reuse")
+
+
 def definition(name):
     if name == "workload":
         return CaseDefinition(name, scenes.workload_scene(),
@@ -143,6 +179,11 @@ def definition(name):
                               presets=boundary_presets(scene, 7, 7))
     if name == "small_large":
         return CaseDefinition(name, scenes.small_large_scene(), 6, 6)
+    if name == "buffer_reuse":
+        return CaseDefinition(name, buffer_reuse_scene(), 7, 7)
+    if name == "bit_window":
+        return CaseDefinition(name, scenes.object_scene(3), 4, 6,
+                              start_positions=True)
     raise KeyError(name)
 
 
@@ -166,13 +207,31 @@ class Case:
         self.underrun = result.underrun
         self.consumed_bits = result.consumed_bits
         self.trace = result.trace
+        self.positions = None
 
     @property
     def flags(self):
         flags = FLAG_UNDERRUN if self.underrun else 0
         if self.definition.empty_last_beat:
             flags |= FLAG_EMPTY_LAST_BEAT
+        if self.definition.start_positions:
+            flags |= FLAG_START_POSITIONS
         return flags
+
+
+def start_positions(case, stream):
+    # Stream bit at which each node's first bin begins, in decode order
+    decoder = ArithmeticDecoder(stream)
+    positions = []
+
+    def code_bin(probability, depth, morton, lane):
+        if lane == 0:
+            positions.append(decoder.consumed_bits)
+        return decoder.decode(probability)
+
+    code_slice(case.first_depth, case.last_depth, case.first_nodes,
+               Tables(case.presets), code_bin)
+    return positions
 
 
 def build(name):
@@ -210,7 +269,11 @@ def build(name):
     if case.empty_last_beat and len(stream) % 8:
         raise RuntimeError("%s: an empty last beat needs full beats" % name)
     check_structure(case)
-    return Case(case, stream, result)
+    built = Case(case, stream, result)
+    if case.start_positions:
+        built.positions = start_positions(case, stream)
+        check_positions(built)
+    return built
 
 
 def check_structure(case):
@@ -238,6 +301,19 @@ def check_structure(case):
                 or len(mixed) <= len(middle) + 1
                 or mixed[len(middle) + 1] < 448):
             raise RuntimeError("small_large: cube sequence not as intended")
+
+
+def check_positions(case):
+    # A node that starts within nine bits of a word boundary already has
+    # 56 bits in its own word, so it must not wait for the next word.
+    positions = case.positions
+    name = case.definition.name
+    if len(positions) != len(case.records) or positions[-1] >= 1 << 16:
+        raise RuntimeError("%s: start positions do not fit the records" % name)
+    early = [p for p in positions if p >= 64 and p % 64 <= 8]
+    if len(early) < 8:
+        raise RuntimeError("%s: only %d nodes start near a word boundary"
+                           % (name, len(early)))
 
 
 def hazard_counts(trace):
@@ -300,8 +376,10 @@ def case_lines(case):
         lines.append(word(int.from_bytes(stream[offset:offset + 8], "little")))
 
     lines.append("// occupancy records")
-    for depth, morton, occupancy in case.records:
-        lines.append(word(depth << 44 | morton << 8 | occupancy))
+    positions = case.positions or [0] * len(case.records)
+    for (depth, morton, occupancy), position in zip(case.records, positions):
+        lines.append(word(position << 48 | depth << 44 | morton << 8
+                          | occupancy))
 
     if definition.presets:
         lines.append("// table presets")
