@@ -58,6 +58,11 @@ def exact_stream_bits(probabilities, bins):
     return [(low >> position) & 1 for position in range(length - 1, -1, -1)]
 
 
+# Bits 63:48 of a record hold a node's start position in the stream, where
+# the case sets the start-position flag.
+RECORD_MASK = (1 << 48) - 1
+
+
 def read_case_file(path):
     words = []
     with open(path) as handle:
@@ -364,13 +369,17 @@ class CaseFileTest(unittest.TestCase):
                 self.assertEqual(header[7], 0)
                 self.assertEqual(case["extra_words"], 0)
                 self.assertEqual(case["tail"], b"\x00" * len(case["tail"]))
-                self.assertEqual(header[6] & ~3, 0)
+                self.assertEqual(header[6] & ~7, 0)
                 first_depth = header[1] & 0xF
                 for node in case["nodes"]:
                     self.assertEqual(node >> 36, first_depth)
                     self.assertEqual(node >> 40, 0)
-                for record in case["records"]:
-                    self.assertEqual(record >> 48, 0)
+                positions = [record >> 48 for record in case["records"]]
+                if header[6] & make_cases.FLAG_START_POSITIONS:
+                    self.assertEqual(positions, sorted(positions))
+                    self.assertGreater(positions[-1], 0)
+                else:
+                    self.assertEqual(set(positions) - {0}, set())
 
     def test_records_match_decoder(self):
         for name, case in self.files.items():
@@ -383,7 +392,8 @@ class CaseFileTest(unittest.TestCase):
                                       node_limit=2 * len(case["records"]) + 100)
                 records = [depth << 44 | morton << 8 | occupancy
                            for depth, morton, occupancy in result.records]
-                self.assertEqual(records, case["records"])
+                recorded = [record & RECORD_MASK for record in case["records"]]
+                self.assertEqual(records, recorded)
                 self.assertEqual(header[6] & 1, int(result.underrun))
 
     def test_last_beats(self):
@@ -412,6 +422,8 @@ class CaseFileTest(unittest.TestCase):
             with self.subTest(case=name):
                 if name == "workload":
                     self.assertTrue(3000 <= records <= 6000)
+                elif name == "buffer_reuse":
+                    self.assertLessEqual(records, 2500)
                 elif name == "tree":
                     self.assertTrue(500 <= records <= 1500)
                     self.assertEqual(case["header"][2], 1)
@@ -426,7 +438,7 @@ class CaseFileTest(unittest.TestCase):
                 listed = [depth << 36 | morton
                           for depth, nodes in levels.items()
                           for morton in nodes]
-                recorded = [record >> 8 for record in case["records"]]
+                recorded = [(record & RECORD_MASK) >> 8 for record in case["records"]]
                 self.assertEqual(listed, recorded)
 
     def test_committed_cases_are_current(self):
