@@ -28,6 +28,7 @@ place_1           3_5        -1,303.9   -2,752,856.7 -9.0     0          --    7
 place_2           3_5        -6.4       -12.2        -8.9     0          --    6,964      46,864   56.0%  9.1 min
 place_3           3_5        -4.4       -4.4         -7.7     0          --    6,919      46,651   55.8%  16.0 min
 synth_lookahead_2 synthesis  --         --           --       --         --    6,119      48,103   --     3 min
+place_4           3_5        42.9       0.0          -7.7     not run    --    6,657      45,213   55.4%  17.6 min
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2) and the 5,282

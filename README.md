@@ -8,7 +8,7 @@ at 850 MHz). It is a flat ASAP7 block of about 50,000 cells and 24 SRAM
 macros, implemented with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Placed design, run place_3](runs/place_3.png)
+![Placed design, run place_4](runs/place_4.png)
 
 The design is **not signed off**. The RTL, the testbench, the models and the
 flow through placement are in place; clock tree synthesis, routing, GDS and
@@ -22,13 +22,16 @@ typical-only views with a 10% derate, so they are estimates.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells at first synthesis (LOOKAHEAD 4) | about 50,000 | 49,670 | synth_lookahead | met |
-| Cycles per node, sustained workload | 8.0 | 8.0165 | bench `test=workload` | missed, pending |
-| Latency from handshake or cube close | 18 cycles | 18 | bench `test=workload`, `test=tree` | met |
-| Placed setup slack at SS, 5% OCV, 35 ps uncertainty | about -59 ps or better | -4.4 ps | place_3 | met at placement |
-| Global-route overflow after placement | 0 | 0 | place_3 | met |
-| Utilization at the start | 53% | 52.8% at synthesis, 55.8% placed | place_3 | pending |
-| SLVT share of cells | at most 25% | 12.0% placed | place_3 | met at placement |
+| Cells at trial synthesis, LOOKAHEAD set nearest 50,000 | about 50,000 | 48,103 at LOOKAHEAD 3 (54,071 at 4) | synth_lookahead_2 | met |
+| Cycles per node, sustained workload | 8.0 | 8.0179 | bench `test=workload` at commit 88b35da | missed, pending |
+| Latency from handshake or cube close | 18 cycles | 18 | bench `test=workload`, `test=tree` at commit 88b35da | met |
+| Placed setup slack at SS, 5% OCV, 35 ps uncertainty | about -59 ps or better | +42.9 ps | place_4 (commit 73505da) | met at placement |
+| Global-route overflow after placement | 0 | 0 | place_3 (LOOKAHEAD 4) | met; not run on place_4 |
+| Utilization at the start | 53% | 52.8% at trial synthesis, 55.4% placed with taps | place_4 | pending |
+| SLVT share of cells | at most 25% | 13.5% placed | place_4 | met at placement |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off mutants at commit 88b35da | met |
+| RTL line and branch coverage | 90% | passed | sign-off coverage at commit 88b35da | met |
+| Window model check | no error | no error, 9,290,271 states | `make model` | met |
 | Insertion delay, port to every flop and macro pin | at most 350 ps | not measured | none | open |
 | Skew with macro clock pins | at most 80 ps | not measured | none | open |
 | Hold buffers | under 10% of cell area | not measured | none | open |
