@@ -85,3 +85,28 @@ SR-4  H    A large cube, a one-node cube, then a      A 16-word queue collects t
            cube starting at local (3,3,3) idles the   cube's words while both buffers are    specification), bench run
            decoder for about 360 cycles.              busy.                                  ``small_large``
 ===== ==== ========================================== ====================================== ==============================
+
+4. State of the Covering Tests
+==============================
+
+The state of each row's covering test or run, as it stands in the project,
+is given below.
+
+============== ==================================================================
+Rows           State
+============== ==================================================================
+DR-1, DR-7     window model check passes; bench ``hazards`` and hazard coverage pass
+DR-2, DR-8     bench ``tree`` passes with the latency assertion (18 cycles)
+DR-3           bench ``workload`` passes; cycles per node 8.0179, above 8.0 (open)
+DR-4           ``make sim-lookahead`` gives 9.515 and 8.018, above 9.5 and 8.0 (open)
+DR-5, SR-1     bench ``phase`` and every run with the bench's own AXI clock pass;
+               sign-off timing not run yet (open)
+DR-6, SR-2     bench ``resets`` passes; sign-off crossings not run yet (open)
+DR-9           benches ``tkeep`` and ``underrun`` pass
+DR-10, DR-11   no clock tree yet (open)
+DR-12, SR-3    shift SDC in place; sign-off timing and scan flush after routing not
+               run yet (open); the scan flush passes on the placed design
+DR-13          no hold repair yet (open)
+DR-14          floorplan check passes on run place_4's floorplan scripts
+SR-4           bench ``small_large`` passes at 8.000 cycles per node
+============== ==================================================================
