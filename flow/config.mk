@@ -100,16 +100,25 @@ export CONSTRAINTS_SDC         = $(SDC_FILE)
 export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER       = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_SEGMENT     = 80
+
+# Load pin slew (ps, slow corner, placement estimate with the platform's
+# clock wire figures) over which a tree net is split between its driver and
+# a copy of it (flow/cts_finish.tcl)
+export CLOCK_NET_SLEW          = 55
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_finish.tcl
 
-# Macro clock buffers, and how far ahead of the registers' mean arrival the
-# macro pins are clocked (ps)
+# Macro clock buffers, how far ahead of the registers' mean arrival the
+# macro pins are clocked (ps), how far a buffer reaches to the tree (um), and
+# the tree pin slew (ps) over which a macro buffer joins a net only where no
+# other is within reach. Paired pins (a register file's rclk and wclk, 25 fF
+# each) get the strongest buffer.
 export MACRO_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER_PAIR = BUFx12f_ASAP7_75t_L
-export MACRO_CLOCK_TAP_BUFFER  = BUFx4f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER_PAIR = BUFx24_ASAP7_75t_L
+export MACRO_CLOCK_TAP_BUFFER  = BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_LEAD        = 10
 export MACRO_CLOCK_REACH       = 15
+export MACRO_CLOCK_SLEW        = 40
 
 # Balance buffers ahead of the divider gate, at most AXI_BALANCE_LIMIT
 export AXI_BALANCE_BUFFER      = BUFx4f_ASAP7_75t_L
@@ -124,6 +133,8 @@ export HOLD_SLACK_MARGIN       = 15
 # ----------------------------------------------------------------------------
 
 # The ECO repairs the last setup and hold misses on extracted parasitics,
-# before fill, with its own hold margin (ps).
+# before fill, with its own hold margin (ps), in at most ECO_ROUTE_ATTEMPTS
+# detailed routes (flow/eco.tcl).
 export PRE_FILLCELL_TCL        = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN         = 5
+export ECO_ROUTE_ATTEMPTS      = 6

@@ -14,6 +14,10 @@ proc arrival_ps {pin_name} {
   get_property [get_pins $pin_name] arrival_max_rise
 }
 
+proc slew_ps {pin_name} {
+  get_property [get_pins $pin_name] slew_max_rise
+}
+
 # Mean late arrival at the registers of one clock, macros left out (ps)
 proc register_mean {clock_name} {
   set arrivals {}
@@ -103,6 +107,144 @@ puts [format "cts_finish: %d balance buffers ahead of the divider gate, AXI mean
   $balance_count $gap]
 
 # ----------------------------------------------------------------------------
+# Slew repair of the tree nets
+# ----------------------------------------------------------------------------
+
+# The tree builder sizes its nets to the buffer's Liberty slew limit, not to
+# the SDC's clock-path limit of 60 ps, and the last nets of its H-tree string
+# up to 15 cluster buffers over long wires. A tree net with a load pin slower
+# than CLOCK_NET_SLEW gets a copy of its driver beside it, fed from the same
+# net, and the loads are split between the two by location, so that each
+# drives half the load over half the area. The net above sees one more input
+# at the same place, and no path gains a buffer level. (A copy placed in the
+# middle of its half lengthened the net above it, whose slew then rose to up
+# to 187 ps in the placement estimate of probe cts15, runs/cts_probes.rst.)
+# Up to four rounds. The slew is judged with the platform's clock wire
+# figures, which are more pessimistic than the flow's (M5): with them the
+# placement estimate of run signoff_1 had 272 tree pins over 60 ps, and the
+# routed layout 270. The flow's figures are restored after each round.
+
+# Input pins on a net, with their locations (dbu)
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  return $loads
+}
+
+# The tree buffer that drives a net, or NULL
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [string match clkbuf_* [$inst getName]]} {
+        return $inst
+      }
+    }
+  }
+  return NULL
+}
+
+# A tree net may be split where its driver and the driver above it are tree
+# buffers. The root buffer and trunk repeaters stay on their line from the
+# port, a macro buffer drives only its own macro's pins, and the divider
+# gate that drives the AXI tree is no buffer.
+proc splittable {net} {
+  set driver [tree_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set parent [tree_driver [[$driver findITerm A] getNet]]
+  if {$parent eq "NULL"} {
+    return 0
+  }
+  foreach name [list [$driver getName] [$parent getName]] {
+    if {$name eq "clkbuf_root" || [string match clkbuf_trunk* $name] || [string match clkbuf_macro* $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc centre {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc split_net {net index} {
+  set block [ord::get_db_block]
+  set driver [tree_driver $net]
+  set loads [net_loads $net]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set moved [lrange $sorted $half end]
+
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+  set copy_net [odb::dbNet_create $block clknet_split_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+}
+
+set ::split_count 0
+proc split_slow_nets {label} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 4} {incr round} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set slow {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || ![splittable $net]} {
+        continue
+      }
+      set loads [net_loads $net]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      set worst [tcl::mathfunc::max {*}[lmap load $loads {
+        set iterm [lindex $load 0]
+        slew_ps "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]]
+      if {$worst > $::env(CLOCK_NET_SLEW)} {
+        lappend slow $net
+      }
+    }
+    foreach net $slow {
+      split_net $net $::split_count
+      incr ::split_count
+    }
+    global_connect
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+    puts "cts_finish: $label round $round split [llength $slow] tree nets over $::env(CLOCK_NET_SLEW) ps"
+    if {[llength $slow] == 0} {
+      break
+    }
+  }
+}
+
+split_slow_nets tree
+register_mean clk
+register_mean axi_clk
+
+# ----------------------------------------------------------------------------
 # Candidate tree nets for the macro buffers
 # ----------------------------------------------------------------------------
 
@@ -114,9 +256,10 @@ set flop_mean [register_mean clk]
 set macro_target [expr {$flop_mean - $::env(MACRO_CLOCK_LEAD)}]
 set macro_window [list [dict get $::register_spread clk early] [dict get $::register_spread clk late]]
 
-# Nets of the clk tree driven by a tree buffer, each with the location (um)
-# and late arrival of every pin on it. A macro buffer's input joins the net
-# beside its nearest pin, so that the tree above sees only a short stub.
+# Nets of the clk tree driven by a tree buffer, each with the location (um),
+# late arrival and slew (ps) of every pin on it. A macro buffer's input joins
+# the net beside its nearest pin, so that the tree above sees only a short
+# stub, and never where the slew is over MACRO_CLOCK_SLEW already.
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -134,7 +277,8 @@ foreach net [$block getNets] {
       set driver $pin_name
     }
     lassign [$iterm getAvgXY] found x y
-    lappend points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [arrival_ps $pin_name]
+    lappend points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [arrival_ps $pin_name] [slew_ps $pin_name]
   }
   if {$driver eq "" || [string match clkbuf_divider* $driver]} {
     continue
@@ -147,24 +291,27 @@ foreach net [$block getNets] {
 }
 puts "cts_finish: [dict size $candidates] clk tree nets can take a macro buffer"
 
-# Nearest pin of a candidate net to a point: its distance (um) and arrival
+# Nearest pin of a candidate net to a point: its distance (um), arrival and
+# slew (ps)
 proc nearest_pin {points x y} {
   set best_distance 1e9
   set best_arrival 0
-  foreach {px py arrival} $points {
+  set best_slew 0
+  foreach {px py arrival slew} $points {
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best_arrival $arrival
+      set best_slew $slew
     }
   }
-  list $best_distance $best_arrival
+  list $best_distance $best_arrival $best_slew
 }
 
 # Nearest pin of a candidate net to a point: its distance and location (um)
 proc nearest_point {points x y} {
   set best [list 1e9 $x $y]
-  foreach {px py arrival} $points {
+  foreach {px py arrival slew} $points {
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$distance < [lindex $best 0]} {
       set best [list $distance $px $py]
@@ -176,12 +323,14 @@ proc nearest_point {points x y} {
 # Tree net that brings the macro pin nearest its target, among those that
 # pass within reach of the point. The arrival is predicted from the nearest
 # pin's and the delay of the buffers behind it, and each micron of new wire
-# costs 0.2 ps more, so that a near net wins a tie.
+# costs 0.2 ps more, so that a near net wins a tie. A pin whose slew is over
+# MACRO_CLOCK_SLEW costs 500 ps more, so that it is taken only where no
+# other net is within reach.
 proc choose_net {candidates x y delay target reach window} {
   set best_net ""
   set best_cost 1e9
   dict for {name points} $candidates {
-    lassign [nearest_pin $points $x $y] distance arrival
+    lassign [nearest_pin $points $x $y] distance arrival slew
     if {$distance > $reach} {
       continue
     }
@@ -189,6 +338,9 @@ proc choose_net {candidates x y delay target reach window} {
     set cost [expr {abs($predicted - $target) + 0.2 * $distance}]
     if {$predicted < [lindex $window 0] || $predicted > [lindex $window 1]} {
       set cost [expr {$cost + 1000}]
+    }
+    if {$slew > $::env(MACRO_CLOCK_SLEW)} {
+      set cost [expr {$cost + 500}]
     }
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -318,6 +470,9 @@ for {set round 1} {$round <= 4} {incr round} {
   puts [format "cts_finish: round %d macro pins %.1f to %.1f ps from target %.1f ps" \
     $round [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $macro_target]
 }
+
+# The macro buffers' inputs load the tree nets that they join.
+split_slow_nets macro
 
 # Legal sites for the new buffers
 detailed_placement

@@ -97,12 +97,54 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+
+# The router can stop on a pin of a net that the repair did not touch, which
+# has then no access point beside that net's old wires (DRT-1231). That net
+# loses its wires too, and the route starts again, at most ECO_ROUTE_ATTEMPTS
+# times. Any other error stops the stage.
+proc route_eco {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set log $::env(REPORTS_DIR)/eco_route_$attempt.log
+    if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
+      return
+    }
+    if {![file exists $log]} {
+      error "eco: detailed route failed before writing $log: $message"
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error "eco: detailed route failed: $message"
+    }
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "eco: detailed route stopped on DRT-1231 in each of $attempt attempts, last at $pin"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, whose net [$net getName] has no wires left to remove"
+    }
+    puts "eco: attempt $attempt stopped at $pin; net [$net getName] is routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+route_eco $route_args
 
 # Rerouted long nets can break the antenna rule again.
 if {[check_antennas]} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

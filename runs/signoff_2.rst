@@ -47,9 +47,34 @@ next attempt is to run the ECO's route with the route step's own settings
 and session order (pin access as in global routing, then the incremental
 guides), or to fix the last hold misses in the route step itself.
 
-3. Not run
+3. The ECO stage again, with the retry
+======================================
+
+The ECO stage now routes again when its detailed route stops on DRT-1231:
+the net of the pin that the router names loses its wires too, and the route
+starts over, at most ``ECO_ROUTE_ATTEMPTS`` (6) times. ``make
+flow-do-5_3_fillcell FLOW_VARIANT=signoff2`` ran the stage once more on this
+run's routed database, on 7 threads:
+
+.. code-block:: text
+
+   eco: routed  setup      2.4 ps (0 failing)  hold     -2.8 ps (1 failing)
+   eco: 2 nets to route again
+   [ERROR DRT-1231] Pin u_atlas.summary\[1\]\[100\]$_DFF_P_/SE does not have access point
+   eco: attempt 1 stopped at u_atlas.summary\[1\]\[100\]$_DFF_P_/SE; net scan_enable_0_171 is routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: eco     setup      2.9 ps (0 failing)  hold      7.9 ps (0 failing)
+
+The second attempt routed clean in 15.7 minutes, and the whole stage with
+fill took 26 minutes (peak 22.6 GB). The one hold miss was on the path from
+``scan_in[4]`` through its port buffer to the chain's first flop, 80 um across
+and 110 um up from it (113 ps of slew at its scan input). The new hold buffer went
+beside the port, far from the flop that the router named.
+
+4. Not run
 ==========
 
-Fill, the GDS, the sign-off command and the project checks were not run on
+The GDS, the sign-off command and the project checks were not run on
 this build, so the drop and port-buffer fixes are not yet confirmed by
 sign-off.
