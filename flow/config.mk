@@ -115,7 +115,7 @@ export POST_CTS_TCL            = $(FLOW_DIR)/cts_finish.tcl
 # each) get the strongest buffer.
 export MACRO_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_PAIR = BUFx24_ASAP7_75t_L
-export MACRO_CLOCK_TAP_BUFFER  = BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_TAP_BUFFER  = BUFx12f_ASAP7_75t_L
 export MACRO_CLOCK_LEAD        = 10
 export MACRO_CLOCK_REACH       = 15
 export MACRO_CLOCK_SLEW        = 40
