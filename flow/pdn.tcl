@@ -42,9 +42,10 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 # ----------------------------------------------------------------------------
 
 # The macros bring VDD and VSS as M4 bars across their full width. The core
-# M9 straps cross them, and stacked vias join the two. Each bar carries a
-# macro's whole current, so it gets up to four columns of cuts, spread to
-# the deck's V6 spacing.
+# M9 straps cross them, and stacked vias join the two, with two columns of
+# cuts spread to the deck's V6 spacing. Four columns made each stack's M7
+# landing 1.07 um wide, over the deck's 640 nm limit on M7's width
+# (M7.W.2, 179 markers in run signoff_3).
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -55,4 +56,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo {0.0 0.0 0.0 0.0} -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.340 0.080} -max_columns 4
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.340 0.080} -max_columns 2
