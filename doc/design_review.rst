@@ -90,7 +90,7 @@ SR-4  H    A large cube, a one-node cube, then a      A 16-word queue collects t
 ==============================
 
 The state of each row's covering test or run, as it stands in the project,
-is given below. Run signoff_1 is the first whole sign-off run on a routed
+is given below. Run signoff_3 is the latest whole sign-off run on a routed
 GDS.
 
 ============== ==================================================================
@@ -102,21 +102,22 @@ DR-3           bench ``workload`` passes; cycles per node 8.0179, above 8.0 (ope
 DR-4           ``make sim-lookahead`` gives 9.515 and 8.018, above 9.5 and 8.0 (open)
 DR-5, SR-1     bench ``phase`` and every run with the bench's own AXI clock pass;
                sign-off slack passes in func and shift at SS, TT and FF, AXI ports
-               included (signoff_1)
-DR-6, SR-2     bench ``resets`` passes; sign-off crossings pass (signoff_1)
+               included (signoff_3)
+DR-6, SR-2     bench ``resets`` passes; sign-off crossings pass (signoff_3)
 DR-9           benches ``tkeep`` and ``underrun`` pass
 DR-10          each macro has its own clock buffer; sign-off clock checks pass
-               (32.7 ps at the register pins); the project's skew script passes
-               with macro pins (75.8 ps at SS, signoff_1); the project's clock-tree
-               slew check fails at leaf-buffer inputs, 122.2 ps (open)
-DR-11          LVT buffers and a 350 ps limit met (325.9 ps at SS, signoff_1); the
-               310 ps build target is missed, and the tree is the tool's H-tree
-               with a root buffer and trunk repeater, not the planned west branch
-               and east trunk (open)
-DR-12, SR-3    sign-off slack in ``shift`` passes (signoff_1); the scan flush
+               (25.6 ps at the register pins); the project's skew script passes
+               with macro pins (49.5 ps at SS, signoff_3); the project's clock-tree
+               slew check passes (54.6 ps at SS, signoff_3)
+DR-11          LVT buffers, the 350 ps limit and the 310 ps build target met
+               (300.5 ps at SS, signoff_3); the tree is the tool's H-tree with a
+               root buffer and trunk repeater, not the planned west branch and
+               east trunk (open)
+DR-12, SR-3    sign-off slack in ``shift`` passes (signoff_3); the scan flush
                passes on the routed design
-DR-13          hold buffers 5.01% of cell area, 6 at macro pins (signoff_1)
+DR-13          hold buffers 4.82% of cell area, 4 at macro pins (signoff_3)
 DR-14          floorplan check passes; sign-off grid and routing layers pass; static
-               drop 3.16% against 3% (signoff_1, open)
+               drop 2.34% (signoff_3); DRC fails on M7's width at the macros' power
+               via stacks (signoff_3, open; grid changed since)
 SR-4           bench ``small_large`` passes at 8.000 cycles per node
 ============== ==================================================================

@@ -165,10 +165,12 @@ channels (PDN-0179).
 Stacked vias join the straps to the M2 rails with one column at each
 crossing, so that their landing pads on M3 to M8 leave the vertical signal
 tracks under a strap open. The macros bring VDD and VSS as M4 bars across
-their width, and each bar gets up to four columns of stacked vias to M9 at
-a cut pitch of 0.340 x 0.080 um, which keeps the V6 spacing. Straps of
-0.8 um with two columns at the macros left 3.16% of static drop at the
-south lanes' register files (run signoff_1), so the straps were widened.
+their width, and each bar gets two columns of stacked vias to M9 at a cut
+pitch of 0.340 x 0.080 um, which keeps the V6 spacing. Straps of 0.8 um left
+3.16% of static drop at the south lanes' register files (run signoff_1), so
+the straps were widened to 1.2 um. Run signoff_3, with 1.2 um straps and
+four columns at the macros, read 2.34%, but four columns land 1.07 um wide
+on M7, over the deck's 640 nm width limit (M7.W.2); two land 0.39 um wide.
 
 ``flow/parasitics.tcl`` gives M8 and M9 a resistance and capacitance,
 because the platform gives them none and the flow's drop analysis stops
@@ -240,11 +242,12 @@ Part                 Cell                    Instance                         Lo
 root buffer          ``BUFx16f_ASAP7_75t_L`` ``clkbuf_root``                  south core edge, above the port
 trunk repeater       ``BUFx16f_ASAP7_75t_L`` ``clkbuf_trunk_<n>``             every 80 um or less from the root
 tree buffer          ``BUFx12f_ASAP7_75t_L`` named by the builder             H-tree over the registers
+tree buffer copy     as its driver           ``clkbuf_split_<n>``             beside the buffer that it copies
 AXI balance buffer   ``BUFx4f_ASAP7_75t_L``  ``clkbuf_divider_<n>``, up to 12 at the divider gate
 divider gate         ``ICGx2_ASAP7_75t_L``   ``u_divider.u_clock_gate.u_icg`` left by placement near the port
 macro buffer         ``BUFx8_ASAP7_75t_L``,  ``clkbuf_macro_<n>``             outside the macro's pin edge
-                     ``BUFx12f`` for 2 pins
-macro tap buffer     ``BUFx4f_ASAP7_75t_L``  ``clkbuf_macro_tap_<n>``         on the chosen tree net
+                     ``BUFx24`` for 2 pins
+macro tap buffer     ``BUFx12f_ASAP7_75t_L`` ``clkbuf_macro_tap_<n>``         on the chosen tree net
 ==================== ======================= ================================ ===============================
 
 8.2 Steps
@@ -271,8 +274,10 @@ The tree is built in the steps below.
    time while the gap between the mean late arrivals of the ``clk`` and
    ``axi_clk`` registers exceeds half the last buffer's step (15 ps at
    first).
-5. Each macro joins the register tree behind its buffer (section 8.3).
-6. The new cells are legalized, the constraints are read again, and setup
+5. Tree nets whose load pins are slow are split (section 8.4).
+6. Each macro joins the register tree behind its buffer (section 8.3), and
+   the nets that the macro buffers joined are split where they became slow.
+7. The new cells are legalized, the constraints are read again, and setup
    and hold are repaired with a 15 ps hold margin. The stage's stock repair
    is skipped, because it would run before the constraints see the tree.
 
@@ -285,13 +290,32 @@ read paths margin, and within the registers' earliest and latest arrival,
 so that they add nothing to the skew. A macro buffer's input joins the
 buffer-driven ``clk`` tree net within 15 um (``MACRO_CLOCK_REACH``) that
 brings the pins nearest that target, at a cost of 0.2 ps for each micron of
-new wire. A macro out of reach of every net gets a tap buffer on the chosen
+new wire, and of 500 ps where the tree pin's slew is already over 40 ps
+(``MACRO_CLOCK_SLEW``), so that such a pin is taken only where no other is
+within reach. A macro out of reach of every net gets a tap buffer on the chosen
 net as well, so that the tree drives no long stub. The north row's clock
 pins are the usual case, because they sit at the far end of their macros
 from the logic. Three rounds choose nets on predicted and then measured
 delays, and a fourth keeps the best net that each macro had.
 
-8.4 Limits
+8.4 Slew repair of the tree nets
+--------------------------------
+
+The builder sizes its nets to the buffer's Liberty slew limit, not to the
+SDC's 60 ps clock-path limit, and the last nets of its H-tree string up to
+15 leaf buffers over long wires (run signoff_1: 270 tree pins over 60 ps at
+SS, worst 122.2 ps). A tree net with a load pin over ``CLOCK_NET_SLEW``
+(55 ps at SS) gets a copy of its driver beside it, fed from the same net,
+and the half of its loads beyond the median along the net's longer side.
+The net above sees one more input at the same place, and no path gains a
+buffer level. The root buffer, the trunk repeaters and the macro buffers
+are not copied, nor a buffer fed by the divider gate. Up to four rounds run
+after the AXI balance and again after the macro buffers. The slew is judged
+with the platform's clock wire figures, which are more pessimistic than the
+M5 figures of the rest of the step. The probes that led to this rule are
+recorded in ``runs/cts_probes.rst``.
+
+8.5 Limits
 ----------
 
 The insertion delay from the port to every flop and macro clock pin must be
@@ -319,6 +343,13 @@ placed cell is locked and setup and hold are repaired, so that only new and
 resized cells move. Every net whose pins changed or moved is routed again,
 antennas are repaired, and the stage fails if a net is left unrouted. The
 design is then extracted again, and fill takes the repaired design.
+
+The detailed router can stop on a pin of a net that the repair did not
+touch, for which it then finds no access point beside that net's old wires
+(DRT-1231). The net of the named pin then loses its wires too and the route
+starts over, at most ``ECO_ROUTE_ATTEMPTS`` (6) times; any other error
+stops the stage. Each attempt's log is kept in the reports folder as
+``eco_route_<n>.log``.
 
 11. Differences from the Plan
 =============================
@@ -369,7 +400,11 @@ Target                    What it does
 13. Results
 ===========
 
-The latest recorded run, place_4, reached detailed placement. The figures
-of the clock tree, routed timing, hold-buffer share and IR drop will come
-from the routed run and its record in ``runs/``. Timing rests on the macros'
+The latest whole run, signoff_3, went from synthesis to GDS and through the
+sign-off command; its record is ``runs/signoff_3.rst``. On the routed design
+the insertion delay is 300.5 ps at SS and 192.2 ps at FF, the skew over
+flops and macro pins 49.5 and 34.9 ps, the worst tree pin slew 54.6 ps at
+SS, hold buffers 4.82% of cell area and the static drop 2.34%. Its drc
+failed on M7's width at the macro grid's four-column via stacks, and the
+grid is back to two columns since. Timing rests on the macros'
 typical-only views with a 10% derate, so every figure is an estimate.

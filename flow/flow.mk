@@ -62,9 +62,11 @@ place-check:
 # Placement picture for runs/
 IMAGE_ODB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
 IMAGE_PNG ?= $(CURDIR)/runs/$(FLOW_VARIANT).png
+IMAGE_NETS ?= Signal
+IMAGE_ROUTING ?= 0
 
 place-image:
-	FLOW_ODB=$(IMAGE_ODB) FLOW_IMAGE=$(IMAGE_PNG) timeout 300 xvfb-run -a -s "-screen 0 1600x1200x24" \
+	FLOW_ODB=$(IMAGE_ODB) FLOW_IMAGE=$(IMAGE_PNG) FLOW_IMAGE_NETS=$(IMAGE_NETS) FLOW_IMAGE_ROUTING=$(IMAGE_ROUTING) timeout 300 xvfb-run -a -s "-screen 0 1600x1200x24" \
 	  openroad -gui -no_init $(CURDIR)/flow/placement_image.tcl
 	convert $(IMAGE_PNG) -resize 480x -colors 8 -strip $(IMAGE_PNG)
 	test -s $(IMAGE_PNG)

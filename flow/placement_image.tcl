@@ -12,7 +12,17 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Signal" visible true
+# FLOW_IMAGE_NETS names the net type shown (Signal by default, or Clock)
+set net_type Signal
+if {[info exists ::env(FLOW_IMAGE_NETS)] && $::env(FLOW_IMAGE_NETS) ne ""} {
+  set net_type $::env(FLOW_IMAGE_NETS)
+}
+gui::set_display_controls "Nets/$net_type" visible true
+
+# FLOW_IMAGE_ROUTING=1 draws the routed wires of those nets as well
+if {[info exists ::env(FLOW_IMAGE_ROUTING)] && $::env(FLOW_IMAGE_ROUTING) eq "1"} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 

@@ -34,6 +34,7 @@ place_4           3_5        42.9       0.0          -7.7     not run    --    6
 route_1           ECO        9.0        0.0          7.0      0          0     --         --       --     --
 signoff_1         GDS        16.9       0.0          9.3      0          0     7,129      50,861   54.0%  82 min
 signoff_2         ECO        2.4        0.0          -2.8     0          0     --         --       --     stopped
+signoff_3         GDS        6.1        0.0          3.2      0          0     7,148      50,801   54.1%  90 min
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2). In the placement
@@ -50,6 +51,9 @@ the router's. The run time of a routed run is from the floorplan to GDS.
 placement, then ``flow/place_check.tcl`` and ``scripts/check_floorplan.tcl``.
 From a clean build it took 9.2 and 10.8 minutes in two runs on 8 threads,
 and passed both checks.
+
+The clock tree probes on signoff_2's placement, which led to the tree
+step of signoff_3, are recorded in ``cts_probes.rst``.
 
 3. Sign-off record
 ==================

@@ -8,16 +8,18 @@ at 850 MHz). It is a flat ASAP7 block of about 50,000 cells and 24 SRAM
 macros, implemented with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed design, run signoff_1](runs/signoff_1.png)
+![Routed design, run signoff_3](runs/signoff_3.png)
 
-The design is **not signed off**. The first whole sign-off run on a routed
-GDS (run signoff_1) passed 25 of the command's checks and failed the static
-drop (3.16% against 3%) and the buffers at two scan ports; the throughput
-goal stands on the pending list, and a second whole run recorded the same
-figures in `runs/signoff.csv`. The fixes for the drop and the scan ports are
-in the flow, but their rebuild (run signoff_2) stopped in the ECO stage's
-detailed route (DRT-1231), so they are not yet confirmed by sign-off. Every
-open item is listed in `signoff/pending`.
+The design is **not signed off**. The latest whole sign-off run on a routed
+GDS (run signoff_3) passed 25 of the command's checks and failed one of
+the design's: DRC, with 179 markers of M7's 640 nm width limit at the via
+stacks that join the macros' power bars to the M9 straps. The grid is back
+to the two columns of cuts that passed in run signoff_1 (commit be507cb),
+which no sign-off run has yet confirmed. The other two failing checks only
+asked for the removal of pending rows whose misses of signoff_1 (the
+static drop, now 2.34%, and two scan ports without buffers) are fixed; the
+rows are gone. The throughput goal stands on the pending list. Every open
+item is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -36,24 +38,25 @@ extracted parasitics and 5% OCV.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells, LOOKAHEAD set nearest 50,000 | about 50,000 | 48,653 at LOOKAHEAD 3 (54,071 at 4) | signoff_1, synth_lookahead_2 | met |
-| Cycles per node, sustained workload | 8.0 | 8.0179 | signoff_1 (bench `test=workload`) | missed, pending |
-| Latency from handshake or cube close | 18 cycles | 18 | signoff_1 (bench) | met |
-| Setup, every mode and corner | no negative slack | +16.9 ps (func, SS) | signoff_1 | met |
-| Hold, every mode and corner | no negative slack | +9.3 ps (func, FF) | signoff_1 | met |
-| Insertion delay, port to every flop and macro pin | at most 350 ps | 325.9 ps SS, 213.2 ps FF | signoff_1 (`make checks`) | met |
-| Tree built for | at most 310 ps at SS | 325.9 ps | signoff_1 | missed |
-| Skew with macro clock pins | at most 80 ps | 75.8 ps SS, 62.8 ps FF | signoff_1 (`make checks`) | met |
-| Port registers from their clock's mean | within 30 ps | 19.6 ps | signoff_1 (`make checks`) | met |
-| Clock slew at every tree pin | 60 ps (SDC) | 122.2 ps SS at leaf-buffer inputs | signoff_1 (`make checks`) | missed, pending |
-| Hold buffers | under 10% of cell area | 5.01% | signoff_1 (`make checks`) | met |
-| SLVT share of cells | at most 25% | 14.41% | signoff_1 (`make checks`) | met |
-| Utilization at the start | 53% | 52.71% at the floorplan | signoff_1 (`make checks`) | met |
-| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 3.16% VDD, 3.05% VSS | signoff_1 | missed; grid widened since |
-| Global-route overflow, DRC | 0 | 0, 0 | signoff_1 | met |
-| Scan flush of 8 chains | no miss | no miss, 899 and 900 flops | signoff_1 (`make scan-flush`) | met |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff_1 | met |
-| RTL line and branch coverage | 90% | 99.8%, 99.2% | signoff_1 | met |
+| Cells, LOOKAHEAD set nearest 50,000 | about 50,000 | 48,653 at LOOKAHEAD 3 (54,071 at 4) | signoff_3, synth_lookahead_2 | met |
+| Cycles per node, sustained workload | 8.0 | 8.0179 | signoff_3 (bench `test=workload`) | missed, pending |
+| Latency from handshake or cube close | 18 cycles | 18 | signoff_3 (bench) | met |
+| Setup, every mode and corner | no negative slack | +6.1 ps (func, SS) | signoff_3 | met |
+| Hold, every mode and corner | no negative slack | +3.2 ps (shift, FF) | signoff_3 | met |
+| Insertion delay, port to every flop and macro pin | at most 350 ps | 300.5 ps SS, 192.2 ps FF | signoff_3 (`make checks`) | met |
+| Tree built for | at most 310 ps at SS | 300.5 ps | signoff_3 (`make checks`) | met |
+| Skew with macro clock pins | at most 80 ps | 49.5 ps SS, 34.9 ps FF | signoff_3 (`make checks`) | met |
+| Port registers from their clock's mean | within 30 ps | 11.3 ps | signoff_3 (`make checks`) | met |
+| Clock slew at every tree pin | 60 ps (SDC) | 54.6 ps SS, 44.8 ps TT, 43.0 ps FF | signoff_3 (`make checks`) | met |
+| Hold buffers | under 10% of cell area | 4.82% | signoff_3 (`make checks`) | met |
+| SLVT share of cells | at most 25% | 14.44% | signoff_3 (`make checks`) | met |
+| Utilization at the start | 53% | 52.71% at the floorplan | signoff_3 (`make checks`) | met |
+| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 2.34% VDD, 2.29% VSS | signoff_3 | met |
+| Global-route overflow | 0 | 0 | signoff_3 | met |
+| DRC, beyond a stock block's classes | none | 179 markers of M7.W.2 at the macros' power via stacks | signoff_3 | missed; grid back to two columns of cuts since, pending |
+| Scan flush of 8 chains | no miss | no miss, 899 and 900 flops | signoff_3 (`make scan-flush`) | met |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff_3 | met |
+| RTL line and branch coverage | 90% | 99.8%, 99.2% | signoff_3 | met |
 | Window model check | no error | no error, 9,290,271 states | `make model` | met |
 
 ## Tools
@@ -109,6 +112,6 @@ on a bad input.
 gives the floorplan, power grid, scan and clock tree; `doc/integration.rst`
 gives the hand-off views and notes for chip integration;
 `doc/clock_arrival.rst` is the table of clock arrival at every macro pin and
-port register; `doc/interface.rst` specifies the ports and registers;
+port register (run signoff_3); `doc/interface.rst` specifies the ports and registers;
 `doc/design_review.rst` keeps the review findings and their tests; `runs/`
 holds the run table and a record of each run.
