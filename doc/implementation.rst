@@ -214,6 +214,16 @@ stitch writes ``scan_chains.tsv`` (ports, length,
 polarity, first and last flop of each chain) and ``scan_chains_order.tsv``
 to the flow's results folder.
 
+The scan ports sit together at the west end of the south edge, but the
+walk's cut points fall wherever the bands meet, so most chains start and
+end far from their ports: in run signoff_3 the wire from a port buffer to
+its chain's end flop spans 3 to 218 um (Manhattan distance of the
+locations). The long wires' slew raises the first flops' hold time, and the
+worst hold path of signoff_3 is such a path (``scan_in[2]``, +3.2 ps in
+shift at FF), and the ECO stage's one hold buffer in run signoff_2 sat on
+another (``scan_in[4]``). The stitch does not yet start or end a chain near
+its port.
+
 7.3 Scan-enable tree
 --------------------
 
@@ -366,7 +376,8 @@ Decoder Engine: Architecture*, sections 8 and 9, and row DR-11 of
 2. The plan has the builder balance the gated AXI branch. The builder does
    not, so buffers ahead of the divider gate balance it afterwards.
 3. The builder gets no insertion delay target (the plan's 310 ps). The
-   350 ps limit is checked on the routed design.
+   350 ps limit and the 310 ps target are checked on the routed design
+   (300.5 ps at SS in run signoff_3).
 4. The plan has power straps on M8 and M9, and signals on M1 to M7. The
    grid has M9 straps only, and signals start at M2.
 
