@@ -59,6 +59,23 @@ extracted parasitics and 5% OCV.
 | RTL line and branch coverage | 90% | 99.8%, 99.2% | signoff_3 | met |
 | Window model check | no error | no error, 9,290,271 states | `make model` | met |
 
+Five drawn mutants survive the bench (run signoff_3). Three cannot show at
+the ports under any input: a constant bit in the reset write of the
+decoder's first window word (the first load after every reset or start
+overwrites that word before it is read), lane 6's stage-source compare in
+the cycles when lane 6 feeds the decoder (lane 6 never loads a staged word
+then), and `~slice_start` in the decoder's word-ready term (`slice_start`
+only rises while no slice is active). Each was simulated on 19 bench runs,
+whose logs matched those without it cycle for cycle. Two change only what
+the specification (*ocd_engine: Octree Occupancy Decoder Engine*, sections
+6.1 and 6.4) leaves open: `fetch2_valid` stuck at 1 in the atlas buffer
+release frees a buffer one or two cycles later (the workload ends 3 cycles
+later), and the depth compare in the atlas cube check changes the timing of
+occupancies after a node error, which are undefined until the next start.
+The `axil` run now also sends a node of the wrong depth and checks that it
+sets `STATUS.node_error`; a copy of the RTL without the depth term in the
+node error fails it.
+
 ## Tools
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF
