@@ -90,8 +90,8 @@ SR-4  H    A large cube, a one-node cube, then a      A 16-word queue collects t
 ==============================
 
 The state of each row's covering test or run, as it stands in the project,
-is given below. Run signoff_3 is the latest whole sign-off run on a routed
-GDS.
+is given below. Runs signoff_3 and signoff_4 are the latest whole sign-off
+runs on routed GDS; they differ in the macros' power via stacks.
 
 ============== ==================================================================
 Rows           State
@@ -102,22 +102,23 @@ DR-3           bench ``workload`` passes; cycles per node 8.0179, above 8.0 (ope
 DR-4           ``make sim-lookahead`` gives 9.515 and 8.018, above 9.5 and 8.0 (open)
 DR-5, SR-1     bench ``phase`` and every run with the bench's own AXI clock pass;
                sign-off slack passes in func and shift at SS, TT and FF, AXI ports
-               included (signoff_3)
-DR-6, SR-2     bench ``resets`` passes; sign-off crossings pass (signoff_3)
+               included (signoff_4)
+DR-6, SR-2     bench ``resets`` passes; sign-off crossings pass (signoff_4)
 DR-9           benches ``tkeep`` and ``underrun`` pass
 DR-10          each macro has its own clock buffer; sign-off clock checks pass
-               (25.6 ps at the register pins); the project's skew script passes
-               with macro pins (49.5 ps at SS, signoff_3); the project's clock-tree
-               slew check passes (54.6 ps at SS, signoff_3)
+               (28.2 ps at the register pins, signoff_4); the project's skew script passes
+               with macro pins (43.7 ps at SS, signoff_4); the project's clock-tree
+               slew check passed in signoff_3 (54.6 ps) and fails in signoff_4 at the
+               AXI tree's first net (98.0 ps, open)
 DR-11          LVT buffers, the 350 ps limit and the 310 ps build target met
-               (300.5 ps at SS, signoff_3); the tree is the tool's H-tree with a
+               (306.3 ps at SS, signoff_4); the tree is the tool's H-tree with a
                root buffer and trunk repeater, not the planned west branch and
                east trunk (open)
-DR-12, SR-3    sign-off slack in ``shift`` passes (signoff_3); the scan flush
+DR-12, SR-3    sign-off slack in ``shift`` passes (signoff_4); the scan flush
                passes on the routed design
-DR-13          hold buffers 4.82% of cell area, 4 at macro pins (signoff_3)
+DR-13          hold buffers 5.13% of cell area (signoff_4)
 DR-14          floorplan check passes; sign-off grid and routing layers pass; static
-               drop 2.34% (signoff_3); DRC fails on M7's width at the macros' power
-               via stacks (signoff_3, open; grid changed since)
+               drop 2.34% with DRC failing on M7's width at the macros' power via
+               stacks (signoff_3), or DRC clean with 3.16% of drop (signoff_4, open)
 SR-4           bench ``small_large`` passes at 8.000 cycles per node
 ============== ==================================================================

@@ -171,6 +171,10 @@ pitch of 0.340 x 0.080 um, which keeps the V6 spacing. Straps of 0.8 um left
 the straps were widened to 1.2 um. Run signoff_3, with 1.2 um straps and
 four columns at the macros, read 2.34%, but four columns land 1.07 um wide
 on M7, over the deck's 640 nm width limit (M7.W.2); two land 0.39 um wide.
+Run signoff_4, with two columns, is DRC clean and reads 3.16%, the figure of
+run signoff_1 to the last digit, so the drop at the register files is set
+by these stacks and not by the straps. Closing it needs more cuts in a
+landing no wider than 640 nm.
 
 ``flow/parasitics.tcl`` gives M8 and M9 a resistance and capacitance,
 because the platform gives them none and the flow's drop analysis stops
@@ -411,11 +415,12 @@ Target                    What it does
 13. Results
 ===========
 
-The latest whole run, signoff_3, went from synthesis to GDS and through the
-sign-off command; its record is ``runs/signoff_3.rst``. On the routed design
-the insertion delay is 300.5 ps at SS and 192.2 ps at FF, the skew over
-flops and macro pins 49.5 and 34.9 ps, the worst tree pin slew 54.6 ps at
-SS, hold buffers 4.82% of cell area and the static drop 2.34%. Its drc
-failed on M7's width at the macro grid's four-column via stacks, and the
-grid is back to two columns since. Timing rests on the macros'
+The latest whole runs, signoff_3 and signoff_4, went from synthesis to GDS
+and through the sign-off command; their records are ``runs/signoff_3.rst``
+and ``runs/signoff_4.rst``. On the routed design of signoff_4 the insertion
+delay is 306.3 ps at SS and 192.4 ps at FF, the skew over flops and macro
+pins 43.7 and 34.4 ps, and hold buffers 5.13% of cell area. Its drop is
+3.16% (2.34% in signoff_3, whose grid broke M7.W.2), one 71-load net
+exceeds Liberty's slew limit, and the worst tree pin slew is 98.0 ps at the
+AXI tree's first net (54.6 ps in signoff_3). Timing rests on the macros'
 typical-only views with a 10% derate, so every figure is an estimate.

@@ -20,7 +20,8 @@ the buffer's Liberty slew limit, not the SDC's.
 =========
 
 Each probe is the tree step alone (``make flow-do-4_1_cts`` in a variant
-folder holding a copy of ``3_place.odb`` of run signoff_2, 2 to 6 threads),
+folder holding a copy of ``3_place.odb`` of run signoff_2, or of run
+signoff_4 for so4 and cts19, 2 to 8 threads),
 with ``flow/cts_prepare.tcl`` and ``flow/cts_finish.tcl`` as they stood then,
 timing repair included. Two sets of figures are given:
 
@@ -48,7 +49,8 @@ cts4      a second level of clusters (10 sinks, 25 um,     305.8-348.7, 321.5   
           ``-sink_clustering_levels 2``)
 cts5      characterization slew limit of 40 ps             290.8-331.0, 310.0     410.6        not run       not run          -5.88
           (``configure_cts_characterization -max_slew``)
-cts6      cts4 and cts5 together                           database identical to cts4
+cts6      cts4 and cts5 together; the database is          as cts4                as cts4      as cts4       as cts4          as cts4
+          identical to cts4's
 cts7      cts4; BUFx24 for paired macro pins; macro        300.0-347.9, 320.5     404.3        99.8 / 109.2  95 (115.0)       -3.18
           buffers avoid tree pins over 40 ps
 cts8      cts7; slow tree nets split between driver and    295.8-342.6, 316.9     401.2        96.7 / 99.1   20 (86.9)        -0.26
@@ -69,6 +71,10 @@ cts15     cts12; no split below the H-tree's first two     294.7-326.4, 309.2   
 cts17     cts15; each copy beside its driver; every tree   269.1-298.1, 284.2     382.8        78.4 / 95.1   14 (86.9)        6.01
           level below the trunk may be split
 cts18     cts17 with BUFx12f taps for far macros           276.1-299.3, 287.2     376.3        71.8 / 92.2   6 (86.9)         3.56
+so4       the tree step of run signoff_4 (its own          276.2-303.1, 288.0     375.1        73.7 / 93.8   33 (136.1)       -9.82
+          placement), for comparison with cts19
+cts19     signoff_4's placement; the buffer fed by the     276.4-303.5, 288.2     374.5        66.6 / 79.9   11 (150.9)       -3.80
+          divider gate may be copied too
 ========= ================================================ ====================== ============ ============= ================ ==========
 
 Probe cts16 (cts15 with the former BUFx4f taps) was stopped when cts15's
@@ -88,6 +94,11 @@ Findings:
   without a new level. It removed the misses inside the tree and made the
   registers 26 ps earlier, since the slowest nets had been the most loaded.
   It is the flow's tree step from commit 53e705d on.
+- On signoff_4's placement the AXI tree's first buffer drives 24 buffers,
+  which the split could not relieve, since it copied no buffer fed by the
+  divider gate. Allowing that copy (cts19) overloads the gate's ICGx2
+  output instead (114.8 ps at GCLK, 150.9 ps at the copies), so it was not
+  kept.
 - Stronger taps (BUFx12f for BUFx8) in cts18 cleared most of the macro
   buffers' inputs that cts17 left over the limit; the flow takes them from
   the commit after 53e705d on.

@@ -8,18 +8,18 @@ at 850 MHz). It is a flat ASAP7 block of about 50,000 cells and 24 SRAM
 macros, implemented with OpenROAD-flow-scripts and the project's own Tcl
 hooks.
 
-![Routed design, run signoff_3](runs/signoff_3.png)
+![Routed design, run signoff_4](runs/signoff_4.png)
 
-The design is **not signed off**. The latest whole sign-off run on a routed
-GDS (run signoff_3) passed 25 of the command's checks and failed one of
-the design's: DRC, with 179 markers of M7's 640 nm width limit at the via
-stacks that join the macros' power bars to the M9 straps. The grid is back
-to the two columns of cuts that passed in run signoff_1 (commit be507cb),
-which no sign-off run has yet confirmed. The other two failing checks only
-asked for the removal of pending rows whose misses of signoff_1 (the
-static drop, now 2.34%, and two scan ports without buffers) are fixed; the
-rows are gone. The throughput goal stands on the pending list. Every open
-item is listed in `signoff/pending`.
+The design is **not signed off**. Two whole sign-off runs on routed GDS
+bracket the power grid. Run signoff_3, with four columns of cuts between
+the macros' power bars and the M9 straps, read a static drop of 2.34% but
+failed DRC, because those stacks land 1.07 um wide on M7 (640 nm limit).
+Run signoff_4, with two columns, is DRC clean but reads 3.16% of drop, as
+run signoff_1 did, and fails the electrical check on one 71-load net
+(340 ps against Liberty's 320 ps) and the project's clock slew check at the
+AXI tree's first net (98.0 ps). Both passed 25 of the command's checks,
+setup and hold among them. The flow is that of signoff_4. Every open item
+is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -38,28 +38,29 @@ extracted parasitics and 5% OCV.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells, LOOKAHEAD set nearest 50,000 | about 50,000 | 48,653 at LOOKAHEAD 3 (54,071 at 4) | signoff_3, synth_lookahead_2 | met |
-| Cycles per node, sustained workload | 8.0 | 8.0179 | signoff_3 (bench `test=workload`) | missed, pending |
-| Latency from handshake or cube close | 18 cycles | 18 | signoff_3 (bench) | met |
-| Setup, every mode and corner | no negative slack | +6.1 ps (func, SS) | signoff_3 | met |
-| Hold, every mode and corner | no negative slack | +3.2 ps (shift, FF) | signoff_3 | met |
-| Insertion delay, port to every flop and macro pin | at most 350 ps | 300.5 ps SS, 192.2 ps FF | signoff_3 (`make checks`) | met |
-| Tree built for | at most 310 ps at SS | 300.5 ps | signoff_3 (`make checks`) | met |
-| Skew with macro clock pins | at most 80 ps | 49.5 ps SS, 34.9 ps FF | signoff_3 (`make checks`) | met |
-| Port registers from their clock's mean | within 30 ps | 11.3 ps | signoff_3 (`make checks`) | met |
-| Clock slew at every tree pin | 60 ps (SDC) | 54.6 ps SS, 44.8 ps TT, 43.0 ps FF | signoff_3 (`make checks`) | met |
-| Hold buffers | under 10% of cell area | 4.82% | signoff_3 (`make checks`) | met |
-| SLVT share of cells | at most 25% | 14.44% | signoff_3 (`make checks`) | met |
-| Utilization at the start | 53% | 52.71% at the floorplan | signoff_3 (`make checks`) | met |
-| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 2.34% VDD, 2.29% VSS | signoff_3 | met |
-| Global-route overflow | 0 | 0 | signoff_3 | met |
-| DRC, beyond a stock block's classes | none | 179 markers of M7.W.2 at the macros' power via stacks | signoff_3 | missed; grid back to two columns of cuts since, pending |
-| Scan flush of 8 chains | no miss | no miss, 899 and 900 flops | signoff_3 (`make scan-flush`) | met |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff_3 | met |
-| RTL line and branch coverage | 90% | 99.8%, 99.2% | signoff_3 | met |
+| Cells, LOOKAHEAD set nearest 50,000 | about 50,000 | 48,653 at LOOKAHEAD 3 (54,071 at 4) | signoff_4, synth_lookahead_2 | met |
+| Cycles per node, sustained workload | 8.0 | 8.0179 | signoff_4 (bench `test=workload`) | missed, pending |
+| Latency from handshake or cube close | 18 cycles | 18 | signoff_4 (bench) | met |
+| Setup, every mode and corner | no negative slack | +10.2 ps (func, SS) | signoff_4 | met |
+| Hold, every mode and corner | no negative slack | +4.9 ps (func and shift, FF) | signoff_4 | met |
+| Insertion delay, port to every flop and macro pin | at most 350 ps | 306.3 ps SS, 192.4 ps FF | signoff_4 (`make checks`) | met |
+| Tree built for | at most 310 ps at SS | 306.3 ps | signoff_4 (`make checks`) | met |
+| Skew with macro clock pins | at most 80 ps | 43.7 ps SS, 34.4 ps FF | signoff_4 (`make checks`) | met |
+| Port registers from their clock's mean | within 30 ps | 13.4 ps | signoff_4 (`make checks`) | met |
+| Clock slew at every tree pin | 60 ps (SDC) | 98.0 ps SS at the AXI tree's first net (54.6 ps in signoff_3) | signoff_4 (`make checks`) | missed, pending |
+| Data slew, Liberty | 320 ps | 340 ps on one 71-load net | signoff_4 | missed, pending |
+| Hold buffers | under 10% of cell area | 5.13% | signoff_4 (`make checks`) | met |
+| SLVT share of cells | at most 25% | 14.37% | signoff_4 (`make checks`) | met |
+| Utilization at the start | 53% | 52.71% at the floorplan | signoff_4 (`make checks`) | met |
+| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 3.16% VDD, 3.05% VSS (2.34% with four columns in signoff_3) | signoff_4 | missed, pending |
+| Global-route overflow | 0 | 0 | signoff_4 | met |
+| DRC, beyond a stock block's classes | none | none (179 markers of M7.W.2 with four columns in signoff_3) | signoff_4 | met |
+| Scan flush of 8 chains | no miss | no miss, 899 and 900 flops | signoff_4 (`make scan-flush`) | met |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff_4 | met |
+| RTL line and branch coverage | 90% | 99.8%, 99.2% | signoff_4 | met |
 | Window model check | no error | no error, 9,290,271 states | `make model` | met |
 
-Five drawn mutants survive the bench (run signoff_3). Three cannot show at
+Five drawn mutants survive the bench (runs signoff_3 and signoff_4). Three cannot show at
 the ports under any input: a constant bit in the reset write of the
 decoder's first window word (the first load after every reset or start
 overwrites that word before it is read), lane 6's stage-source compare in
@@ -129,6 +130,6 @@ on a bad input.
 gives the floorplan, power grid, scan and clock tree; `doc/integration.rst`
 gives the hand-off views and notes for chip integration;
 `doc/clock_arrival.rst` is the table of clock arrival at every macro pin and
-port register (run signoff_3); `doc/interface.rst` specifies the ports and registers;
+port register (run signoff_4); `doc/interface.rst` specifies the ports and registers;
 `doc/design_review.rst` keeps the review findings and their tests; `runs/`
 holds the run table and a record of each run.
