@@ -5,6 +5,12 @@
 
 module bin_lane (
   input  logic        clk,
+  input  logic        test_mode,
+
+  // Macro clock gate enables
+  input  logic        map_read_gate,
+  input  logic        prob_read_gate,
+  input  logic        write_gate,
 
   // Context map read
   input  logic        map_read,
@@ -104,14 +110,17 @@ module bin_lane (
   end
 
   context_map_ram u_context_map_ram (
-    .clk          (clk),
-    .read_enable  (map_read),
-    .read_row     (map_read_row),
-    .read_data    (map_read_data),
-    .write_enable (map_write),
-    .write_row    (map_write_row),
-    .write_data   ({4{map_write_value}}),
-    .write_mask   (map_write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (map_read_gate),
+    .write_clock_enable (write_gate),
+    .read_enable        (map_read),
+    .read_row           (map_read_row),
+    .read_data          (map_read_data),
+    .write_enable       (map_write),
+    .write_row          (map_write_row),
+    .write_data         ({4{map_write_value}}),
+    .write_mask         (map_write_mask)
   );
 
   // ==========================================================================
@@ -145,14 +154,17 @@ module bin_lane (
   end
 
   prob_state_ram u_prob_state_ram (
-    .clk          (clk),
-    .read_enable  (prob_read),
-    .read_row     (prob_read_row),
-    .read_data    (prob_read_data),
-    .write_enable (prob_write),
-    .write_row    (prob_write_row),
-    .write_data   ({4{prob_write_value}}),
-    .write_mask   (prob_write_mask)
+    .clk                (clk),
+    .test_mode          (test_mode),
+    .read_clock_enable  (prob_read_gate),
+    .write_clock_enable (write_gate),
+    .read_enable        (prob_read),
+    .read_row           (prob_read_row),
+    .read_data          (prob_read_data),
+    .write_enable       (prob_write),
+    .write_row          (prob_write_row),
+    .write_data         ({4{prob_write_value}}),
+    .write_mask         (prob_write_mask)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module lookahead_window #(
   parameter int LOOKAHEAD = 4
 ) (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        core_reset,
   input  logic        slice_start,
 
@@ -536,8 +537,54 @@ module lookahead_window #(
     assign lane_map_read   = slot_map_read | table_map_read;
     assign lane_prob_read  = prob_issue | table_prob_read;
 
+    // ------------------------------------------------------------------------
+    // Macro clock gate enables
+    // ------------------------------------------------------------------------
+
+    // Each enable is a register or an OR of registers, so that it settles
+    // early enough for the gate's own setup. The pending flags are decided
+    // one cycle ahead: map_pending is the map requests' next state, and
+    // prob_pending covers every way a probability request can be left
+    // waiting in the next cycle (rule 3 only in a write cycle).
+    logic [LOOKAHEAD-1:0] map_wait_next;
+    logic                 map_pending;
+    logic                 prob_pending;
+    logic                 map_read_gate;
+    logic                 prob_read_gate;
+    logic                 write_gate;
+
+    always_comb begin
+      for (int s = 0; s < LOOKAHEAD; s++) begin
+        if (pat_valid && (arrive_slot == SLOT_WIDTH'(s))) begin
+          map_wait_next[s] = ~map_bypass;
+        end else if (map_issue && map_grant[s]) begin
+          map_wait_next[s] = 1'b0;
+        end else begin
+          map_wait_next[s] = map_wait[s];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        map_pending  <= 1'b0;
+        prob_pending <= 1'b0;
+      end else begin
+        map_pending  <= |map_wait_next;
+        prob_pending <= (|(prob_wait & ~prob_served)) | map_flight | (writing & (|prob_issued));
+      end
+    end
+
+    assign map_read_gate  = map_pending | pat_valid | table_busy;
+    assign prob_read_gate = prob_pending | table_busy;
+    assign write_gate     = writing | init_busy | table_busy;
+
     bin_lane u_bin_lane (
       .clk                 (clk),
+      .test_mode           (test_mode),
+      .map_read_gate       (map_read_gate),
+      .prob_read_gate      (prob_read_gate),
+      .write_gate          (write_gate),
       .map_read            (lane_map_read),
       .map_read_row        (table_map_read ? table_row_held : slot_map_row),
       .map_read_data       (lane_map_data),
@@ -643,11 +690,7 @@ module lookahead_window #(
 
         for (int s = 0; s < LOOKAHEAD; s++) begin
           // Patterns
-          if (pat_valid && (arrive_slot == SLOT_WIDTH'(s))) begin
-            map_wait[s] <= ~map_bypass;
-          end else if (map_issue && map_grant[s]) begin
-            map_wait[s] <= 1'b0;
-          end
+          map_wait[s] <= map_wait_next[s];
 
           // The slot's lane state ends with its own write.
           if (writing && (writer == SLOT_WIDTH'(s))) begin

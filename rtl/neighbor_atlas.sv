@@ -5,6 +5,7 @@
 
 module neighbor_atlas (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        core_reset,
 
   // Node port
@@ -866,9 +867,13 @@ module neighbor_atlas (
     end
   end
 
+  logic [7:0] bank_gate;
+
   for (genvar j = 0; j < 8; j++) begin : bank
     atlas_bank_ram u_atlas_bank (
       .clk          (clk),
+      .clock_enable (bank_gate[j]),
+      .test_mode    (test_mode),
       .enable       (bank_enable[j]),
       .write_enable (bank_write[j]),
       .address      (bank_address[j]),
@@ -1236,6 +1241,63 @@ module neighbor_atlas (
           end
         endcase
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank clock gates
+  // --------------------------------------------------------------------------
+
+  // Each bank's gate takes a register loaded with a superset of the bank's
+  // access in the next cycle, because the access itself settles with the
+  // bank address. Fetches hold the banks of their buffer, a walker read
+  // follows the walker's next state, and a write comes from the collect
+  // register or the queue head, into the loading buffer.
+  logic       pending_clear_next;
+  logic       load_buffer_next;
+  logic [9:0] collect_word_next;
+  logic       collect_next;
+  logic [9:0] queue_head_next;
+  logic       queue_next;
+  logic       walk_read_next;
+  logic [2:0] walk_bank_next;
+  logic [7:0] bank_gate_next;
+
+  assign pending_clear_next = ~load_pending | promote | release_single;
+  assign load_buffer_next   = (load_new | promote | (release_single & ~load_pending)) ? new_buffer : load_buffer;
+  assign collect_word_next  = (load_now & ~(load_same & same_word)) ? input_word : collect_word;
+  assign collect_next       = load_now | (collect_valid & ~word_write_grant & ~release_single);
+  assign queue_head_next    = (queue_write & ~queue_busy) ? word_write_index :
+                              queue_drain ? queue_entry[1][41:32] : queue_entry[0][41:32];
+  assign queue_next         = queue_busy | queue_write;
+
+  always_comb begin
+    if (walk_state == WALK_READ) begin
+      walk_read_next = ~walk_read_grant;
+      walk_bank_next = walk_bank;
+    end else begin
+      walk_read_next = (walk_state == WALK_SCAN) & ~found_bit & found_word;
+      walk_bank_next = {walk_buffer, 2'(lowest_set(scan_words) >> 1)};
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      bank_gate_next[j] = (walk_issue & ~issue_single & (walk_buffer == j[2])) |
+                          (fetch1_valid & ~fetch1_single & (fetch1_buffer == j[2])) |
+                          (walk_read_next & (walk_bank_next == 3'(j))) |
+                          (pending_clear_next & collect_next &
+                           ({load_buffer_next, collect_word_next[2:1]} == 3'(j))) |
+                          (pending_clear_next & queue_next &
+                           ({load_buffer_next, queue_head_next[2:1]} == 3'(j)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset | slice_start) begin
+      bank_gate <= '0;
+    end else begin
+      bank_gate <= bank_gate_next;
     end
   end
 

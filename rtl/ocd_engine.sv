@@ -186,6 +186,7 @@ module ocd_engine #(
 
   neighbor_atlas u_atlas (
     .clk               (clk),
+    .test_mode         (test_mode),
     .core_reset        (core_reset),
     .node_data         (node_data),
     .node_valid        (node_valid),
@@ -227,6 +228,7 @@ module ocd_engine #(
     .LOOKAHEAD (LOOKAHEAD)
   ) u_window (
     .clk              (clk),
+    .test_mode        (test_mode),
     .core_reset       (core_reset),
     .slice_start      (slice_start),
     .walk_issue       (walk_issue),
