@@ -21,6 +21,7 @@ include murphi/murphi.mk
 include tb/sim.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
