@@ -11,7 +11,7 @@ help:
 	@echo "         gds checks scan-flush handoff signoff"
 
 # Test command of the README and of CI
-test: model-test sim hazard-coverage list-coverage xcheck
+test: model-test sim hazard-coverage list-coverage xcheck gate-check-probe
 	python3 model/make_cases.py --check
 
 .PHONY: help test
@@ -19,6 +19,7 @@ test: model-test sim hazard-coverage list-coverage xcheck
 include model/model.mk
 include murphi/murphi.mk
 include tb/sim.mk
+include tb/gate_check.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk

@@ -26,6 +26,14 @@ module atlas_bank_ram (
     .gated_clk   (gated_clk)
   );
 
+  // Gate check
+  macro_gate_check u_gate_check (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .access      (enable),
+    .gate_enable (clock_enable)
+  );
+
   // Both controls are active high. Read data is valid in the cycle after an
   // enabled cycle only, so every reader takes it in that cycle.
   fakeram7_256x32 u_ram (

@@ -39,6 +39,21 @@ module context_map_ram (
     .gated_clk   (write_clk)
   );
 
+  // Port gate checks
+  macro_gate_check u_read_gate_check (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .access      (read_enable),
+    .gate_enable (read_clock_enable)
+  );
+
+  macro_gate_check u_write_gate_check (
+    .clk         (clk),
+    .test_mode   (test_mode),
+    .access      (write_enable),
+    .gate_enable (write_clock_enable)
+  );
+
   fakeregfile_128x64 u_regfile (
     .rclk      (read_clk),
     .wclk      (write_clk),
