@@ -20,6 +20,7 @@ include model/model.mk
 include murphi/murphi.mk
 include tb/sim.mk
 include tb/gate_check.mk
+include tb/gate_activity.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
