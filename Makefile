@@ -7,11 +7,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 help:
-	@echo "targets: test model model-test cases sim hazard-coverage list-coverage xcheck synth place place-check"
+	@echo "targets: test model model-test cases sim hazard-coverage list-coverage xcheck gate-activity synth place place-check"
 	@echo "         gds checks scan-flush handoff signoff"
 
 # Test command of the README and of CI
-test: model-test sim hazard-coverage list-coverage xcheck gate-check-probe
+test: model-test sim hazard-coverage list-coverage xcheck gate-check-probe gate-activity \
+	gate-activity-probe
 	python3 model/make_cases.py --check
 
 .PHONY: help test

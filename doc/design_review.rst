@@ -161,7 +161,41 @@ TR-7  L    The list's data bits without reset were    Named in section 6.5 with 
            not stated.                                they need none.
 ===== ==== ========================================== ====================================== ==============================
 
-6. State of the Covering Tests
+6. Review of Macro Clock Gating
+===============================
+
+Release 1.1 drew 145.8 mW at SS on the sustained workload, 91.5 mW of it in
+the 40 macro clock pins, which were clocked in every cycle. The plan added a
+clock gate at each pin (section 8.1 of the plan), and one review worked
+cases through it with the kit's Liberty figures. Its findings are listed
+below.
+
+===== ==== ========================================== ====================================== ==============================
+Row   Sev. Failing case                               Fix                                    Covered by
+===== ==== ========================================== ====================================== ==============================
+MG-1  H    A gate driving a 25 fF macro clock pin     Each gate drives one ``BUFx8`` beside  the project's clock-tree slew
+           gives 65 to 84 ps of slew at SS (``ICGx5`` its macro, which drives the pin.       check at SS, TT and FF in both
+           to ``ICGx4``), and repair never resizes                                           modes, every gate and gated
+           ``ICG`` cells.                                                                    pin counted
+MG-2  M    An enable that settles with the macro's    Every gate enable is a register or an  sign-off setup at SS, with each
+           address misses the gate's setup, since     OR of at most three registers; the     enable's slack listed by ``make
+           the gate's clock pin is a gate and a       atlas banks' and the map and           gate-slacks``; the RTL
+           buffer (about 60 ps) ahead of the macro    probability read accesses are decided  assertion that no access meets
+           pin.                                       one cycle early as a superset.         a closed gate, in every bench
+                                                                                             run
+MG-3  M    One fixed lead for every gated pin takes   Gates are tapped from the register     sign-off setup and hold at SS
+           up to 27.7 ps from the setup of the latest tree as low as their delay allows, at  and FF, ``make macro-slacks``,
+           pins' input paths.                         the arrival of the release 1.1 build   the project's skew check and
+                                                      target, and each pin is judged by its  clock arrival table
+                                                      own path slacks.
+MG-4  M    A gated register group whose enable        No register group is gated. The        the power table (the groups'
+           register is cleared by reset never sees    power table puts the saving of the     saving), sign-off ``power``
+           its own synchronous reset.                 four candidate groups at about 2.9 mW,
+                                                      and the goal is met by the macro gates
+                                                      alone.
+===== ==== ========================================== ====================================== ==============================
+
+7. State of the Covering Tests
 ==============================
 
 The state of each row's covering test or run, as it stands in the project,

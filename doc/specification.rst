@@ -148,8 +148,9 @@ high in two cycles in a row the pulse after the first high cycle is dropped
 ---------
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift``,
-``test_mode`` and ``scan_en`` are 1, every clock gate is open, and every
-register but the reset synchronizers shifts on ``scan_clk``.
+``test_mode`` and ``scan_en`` are 1, every clock gate is open (the divider
+and the 40 macro clock gates of section 3.5), and every register but the
+reset synchronizers shifts on ``scan_clk``.
 
 3.4 Resets
 ----------
@@ -224,6 +225,44 @@ Reset           Effect
                 ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low.
                 A slice under way continues.
 =============== ===============================================================
+
+3.5 Macro clock gates
+---------------------
+
+Every macro clock pin is driven through its own integrated clock gate
+(``clock_gate``), 40 gates in all: one at each atlas bank's ``clk``, and one
+at each register file's ``rclk`` and one at its ``wclk``, so that the two
+pins of a register file are on separate clock nets. A gate passes a ``clk``
+pulse when its enable, latched while ``clk`` is low, or ``test_mode`` is 1.
+The macros' own enables (``ce_in``, ``ren_in``, ``wen_in``) keep their
+function, so an open gate changes nothing and a closed gate saves the pin's
+clock energy only.
+
+Each gate enable is a register output or an OR of at most three register
+outputs. It is a superset of the port's access in the cycle that the edge
+ends: in every cycle in which a macro port is enabled, its gate is open,
+during reset too. A gate can be open in cycles without an access. The
+enables are listed below, for lane i and atlas bank j.
+
+====================== =============================================================
+Gate                   Enable
+====================== =============================================================
+bank j ``clk``         register ``bank_gate[j]``, loaded with the bank's possible
+                       accesses in the next cycle: a fetch of its buffer, the
+                       walker's read of it, or a write of the collect register or
+                       the queue head into it. Cleared by the core reset and by
+                       the slice start.
+map ``rclk``           ``map_pending | pat_valid | table_busy``, where
+                       ``map_pending`` is the next state of "a map request waits"
+probability ``rclk``   ``prob_pending | table_busy``, where ``prob_pending`` is
+                       loaded with "a probability request waits after this cycle
+                       (unserved, a map result arriving, or a write of lane i)"
+map and probability    ``lane_write[i] | init_busy | table_busy``
+``wclk``
+====================== =============================================================
+
+No register of the engine's own logic is behind a clock gate other than the
+divider (section 3.2).
 
 4. Slice Operation and Registers
 ================================

@@ -102,3 +102,16 @@ reason = "the synchronizers are not scan registers, so in shift they keep their 
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Release 1.2 power target. Release 1.1 drew 145.8 mW at SS on the sustained
+# workload (run signoff_12), about 91 mW of it in the 40 macro clock pins,
+# which toggled in every cycle. With each pin gated by its own port's access
+# the estimate is about 65 mW. The figure rests on the macros' typical views
+# and their clock pin energy, so it is an estimate.
+[[goal]]
+figure = "power_mw"
+max = 80
