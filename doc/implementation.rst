@@ -364,8 +364,9 @@ last repeater's output through a short chain of balance buffers to the
 divider gate, which stands at the
 middle of the AXI registers and abuts the AXI root buffer. The AXI root
 drives one buffer at each of at most eight register groups, and no other
-cell. Each macro hangs on the register tree behind its own buffer. The
-cells of the tree are listed below.
+cell. Each macro clock pin is driven by its own buffer behind its own clock
+gate, and a macro's gates hang on the register tree, directly or behind a
+tap buffer. The cells of the tree are listed below.
 
 ==================== ======================= ================================ ===============================
 Part                 Cell                    Instance                         Location
@@ -383,14 +384,16 @@ divider gate         ``ICGx4_ASAP7_75t_L``   ``u_divider.u_clock_gate.u_icg`` fi
 AXI root buffer      ``BUFx24_ASAP7_75t_L``  ``clkbuf_axi_root``              fixed, abutting the gate
 AXI group buffer     ``BUFx12f_ASAP7_75t_L`` ``clkbuf_axi_group_<n>``         up to 8, at the centre of its
                                                                               group
-macro buffer         ``BUFx8_ASAP7_75t_L``,  ``clkbuf_macro_<n>``             outside the macro's pin edge
-                     ``BUFx24`` for 2 pins
-macro tap buffer     ``BUFx12f_ASAP7_75t_L`` ``clkbuf_macro_tap_<n>``         on the chosen tree net
+macro clock gate     ``ICGx5_ASAP7_75t_L``   ``*.u_clock_gate.u_icg``,        outside the macro's pin edge, at
+                                             ``*.u_read_gate.u_icg``,         the end nearest the middle of
+                                             ``*.u_write_gate.u_icg``         the core
+macro buffer         ``BUFx12f_ASAP7_75t_L`` ``clkbuf_macro_<n>``, one a pin  beside its gate
+macro tap buffer     ``BUFx16f_ASAP7_75t_L`` ``clkbuf_macro_tap_<n>``         on the chosen tree net
 ==================== ======================= ================================ ===============================
 
-The RTL instantiates ``ICGx2_ASAP7_75t_L``. The tree step sizes it up
-(``AXI_GATE_CELL``), so the layout netlist names the x4 cell, and
-``tb/models`` holds a model of each. The BUFx24's input load equals a
+The RTL instantiates ``ICGx2_ASAP7_75t_L`` for every gate. The tree step
+sizes the divider gate up to x4 (``AXI_GATE_CELL``) and the macro gates to
+x5 (``MACRO_GATE_CELL``), so the layout netlist names the larger cells. The BUFx24's input load equals a
 BUFx12f's (2.27 against 2.26 fF), so the gate's own net is a short stub.
 
 8.2 Steps
@@ -398,8 +401,8 @@ BUFx12f's (2.27 against 2.26 fF), so the gate's own net is a short stub.
 
 The tree is built in the steps below.
 
-1. ``flow/cts_prepare.tcl`` takes the 40 macro clock pins off the clock
-   net, because the builder would give them an early tree of their own. It
+1. ``flow/cts_prepare.tcl`` takes the 40 macro clock gates off the clock
+   net, because the builder would give them a tree of their own. It
    inserts the root buffer, so that the outside driver sees a short net.
    It sizes the divider gate up and takes the gate's clock input and the
    AXI registers' clock pins off their nets, so that the builder sees only
@@ -425,30 +428,47 @@ The tree is built in the steps below.
    net is tapped, so a tap at the net's far end gave the AXI branch no
    credit and only added wire (108 um back to the gate in run signoff_9).
 6. Tree nets whose load pins are slow are split (section 8.4).
-7. Each macro joins the register tree behind its buffer (section 8.3), and
-   the nets that the macro buffers joined are split where they became slow.
+7. Each macro's gates join the register tree (section 8.3), and the nets
+   that they joined are split where they became slow.
    Each far load cluster of the first H-tree net gets a buffer (section 8.4).
 8. The AXI branch is balanced (section 8.5).
 9. The new cells are legalized, the constraints are read again, and setup
    and hold are repaired with a 15 ps hold margin. The stage's stock repair
    is skipped, because it would run before the constraints see the tree.
 
-8.3 Macro clock buffers
------------------------
+8.3 Macro clock gates and buffers
+---------------------------------
 
-Macro clock pins are clocked 10 ps ahead of the mean late arrival of the
-``clk`` registers (``MACRO_CLOCK_LEAD``), which gives their input hold and
-read paths margin, and within the registers' earliest and latest arrival,
-so that they add nothing to the skew. A macro buffer's input joins the
-buffer-driven ``clk`` tree net within 15 um (``MACRO_CLOCK_REACH``) that
-brings the pins nearest that target, at a cost of 0.2 ps for each micron of
-new wire, and of 500 ps where the tree pin's slew is already over 40 ps
-(``MACRO_CLOCK_SLEW``), so that such a pin is taken only where no other is
-within reach. A macro out of reach of every net gets a tap buffer on the chosen
-net as well, so that the tree drives no long stub. The north row's clock
-pins are the usual case, because they sit at the far end of their macros
-from the logic. Three rounds choose nets on predicted and then measured
-delays, and a fourth keeps the best net that each macro had.
+Every macro clock pin has its own clock gate (specification, section 3.5),
+and no gate drives a macro pin, because an ``ICGx5`` driving a 25 fF pin
+gives about 65 ps of slew at SS. Each gate drives one ``BUFx12f`` beside it,
+which drives the pin along the macro's pin edge. Gate and buffer stand at
+the end of that edge nearest the middle of the core. The north row's clock
+pins lie at the far end of their macros from the logic, so a gate there
+would lengthen the tree's wire and, before placement, pull its enable
+register out of the logic. ``flow/gate_place.tcl`` therefore fixes each gate
+at that end before global placement, because a freely placed gate drew the
+atlas banks' enable registers 16 um beyond the other registers and gave the
+builder's H-tree one more level (probe gate1).
+
+A gate and its buffer add about 60 to 75 ps from the tree pin to the macro
+pin at SS, against 20 to 24 ps for release 1.1's buffer alone, so a macro
+that joins a leaf net within reach arrives well after the registers' mean.
+Each macro therefore chooses between two ways onto the tree: its gates join
+a buffer-driven ``clk`` net within 15 um (``MACRO_CLOCK_REACH``), or a
+``BUFx16f`` tap buffer (``MACRO_CLOCK_TAP_BUFFER``) stands at a net up to
+80 um further than the nearest one (``MACRO_CLOCK_TAP_REACH``), and at most
+75 um from the gates (``MACRO_CLOCK_TAP_WIRE``), and drives the wire to
+them. The tap buffer lets a macro reach the earlier nets above the leaves.
+The wire limit keeps the gates' clock pins within the slew limit, since
+taps 91 to 99 um away gave 125 to 135 ps at SS in the tree step's estimate
+with the platform's wire figures (probe gate5). The target is the arrival
+of release 1.1's build, 10 ps ahead of the registers' mean late arrival
+(``MACRO_CLOCK_LEAD``), within the registers' own spread. Each choice costs
+0.2 ps for each micron of new wire, and 500 ps where the tree pin's slew is
+already over 40 ps (``MACRO_CLOCK_SLEW``). Three rounds choose on predicted
+and then measured delays, and a fourth keeps the best choice that each
+macro had. Unused tap buffers are removed.
 
 The buffers do not reach the 10 ps lead. A macro buffer and its stub add 20
 to 24 ps, and the tree nets within reach are mostly leaf nets, which arrive

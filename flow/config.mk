@@ -77,6 +77,7 @@ export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gate_place.tcl
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL         = $(FLOW_DIR)/resize_finish.tcl
 
@@ -128,16 +129,25 @@ export CLOCK_PIN_SLEW          = 60
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_finish.tcl
 
-# Macro clock buffers, how far ahead of the registers' mean arrival the
-# macro pins are clocked (ps), how far a buffer reaches to the tree (um), and
-# the tree pin slew (ps) over which a macro buffer joins a net only where no
-# other is within reach. Paired pins (a register file's rclk and wclk, 25 fF
-# each) get the strongest buffer.
-export MACRO_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER_PAIR = BUFx24_ASAP7_75t_L
-export MACRO_CLOCK_TAP_BUFFER  = BUFx12f_ASAP7_75t_L
+# Macro clock gates and buffers. Each of the MACRO_CLOCK_PINS macro clock
+# pins has its own gate, sized up to MACRO_GATE_CELL, which drives one
+# MACRO_CLOCK_BUFFER beside the pin. The pins are clocked MACRO_CLOCK_LEAD
+# (ps) ahead of the registers' mean arrival. A macro's gates join a tree net
+# within MACRO_CLOCK_REACH (um), or else a MACRO_CLOCK_TAP_BUFFER at a tree
+# net up to MACRO_CLOCK_TAP_REACH further than the nearest one, and at most
+# MACRO_CLOCK_TAP_WIRE away, drives them, whichever comes nearer the target.
+# The wire limit keeps the gates' clock slew, since 91 to 99 um gave 125 to
+# 135 ps at SS in probe gate5 (tree step, platform wire figures). A tree pin
+# over MACRO_CLOCK_SLEW (ps) takes a macro only where no other net is within
+# reach.
+export MACRO_CLOCK_PINS        = 40
+export MACRO_GATE_CELL         = ICGx5_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_TAP_BUFFER  = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_LEAD        = 10
 export MACRO_CLOCK_REACH       = 15
+export MACRO_CLOCK_TAP_REACH   = 80
+export MACRO_CLOCK_TAP_WIRE    = 75
 export MACRO_CLOCK_SLEW        = 40
 
 # AXI tree: the divider gate abuts the AXI root buffer, which drives one

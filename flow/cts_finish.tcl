@@ -65,6 +65,20 @@ proc balance_gaps {} {
 # alone. Repeaters split each long run from the root into segments of at most
 # CLOCK_TRUNK_SEGMENT, so that the slew stays within the clock-pin limit.
 set root [$block findInst clkbuf_root]
+
+# The builder's clock net repair may have put a weak wire buffer on the run
+# from the root (a BUFx6f, SLVT, in the probe of the macro clock gates). It
+# is taken out, so that the repeaters below drive the whole run.
+set wire_buffers {}
+foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match wire* [[$iterm getInst] getName]]} {
+    lappend wire_buffers [[$iterm getInst] getName]
+  }
+}
+if {[llength $wire_buffers]} {
+  remove_buffers {*}$wire_buffers
+  puts "cts_finish: wire buffers taken off the root net: $wire_buffers"
+}
 lassign [[$root findITerm Y] getAvgXY] found root_x root_y
 set trunk_count 0
 foreach iterm [[[$root findITerm Y] getNet] getITerms] {
@@ -156,6 +170,8 @@ for {set iteration 0} {$iteration < 40} {incr iteration} {
   set centres $moved_centres
 }
 
+source $::env(FLOW_DIR)/sites.tcl
+
 # Gate and root buffer
 # Both are fixed on the first free sites at the median of the group centres,
 # the gate on the left, so that the legalizer moves other cells and never
@@ -165,42 +181,6 @@ proc median {values} {
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
-proc free_site {x y width} {
-  set block [ord::get_db_block]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$y >= [$box yMin] && $y < [$box yMax]} {
-      break
-    }
-  }
-  set fixed {}
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} {
-      continue
-    }
-    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
-      lappend fixed [list [$other xMin] [$other xMax]]
-    }
-  }
-  set site [[$row getSite] getWidth]
-  set row_x [$box xMin]
-  set start [expr {$row_x + (($x - $row_x) / $site) * $site}]
-  for {set step 0} {$step < 400} {incr step} {
-    set left [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site}]
-    set clear [expr {$left >= $row_x && $left + $width <= [$box xMax]}]
-    foreach span $fixed {
-      if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      return [list $left [$box yMin] [$row getOrient]]
-    }
-  }
-  error "cts_finish: no free sites for the AXI root near ($x, $y)"
-}
 
 set axi_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(AXI_ROOT_BUFFER)] clkbuf_axi_root]
 set gate_width [[$gate getMaster] getWidth]
@@ -585,119 +565,207 @@ proc nearest_net_distance {candidates x y} {
 # Macro clock buffers
 # ----------------------------------------------------------------------------
 
-# One buffer for each macro, beside its clock pins, on its own clock net
-set macro_pins {}
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name
-  dict lappend macro_pins $inst_name $pin_name
+# Each gated pin gets one buffer just outside the macro edge that holds the
+# pin, and its gate stands beside the buffer, further out. Both stand at the
+# end of that edge nearest the middle of the core, where gate_place.tcl held
+# the gate, so that the tree's wire to the gate stays short and the strong
+# buffer drives the run along the macro to the pin.
+set core [$block getCoreArea]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set inset [expr {2 * $dbu}]
+set macro_gates {}
+foreach entry $::macro_gates {
+  lassign $entry gate_name inst_name pin_name
+  dict lappend macro_gates $inst_name [list $gate_name $pin_name]
 }
 
 set buffers {}
 set index 0
-dict for {inst_name pin_names} $macro_pins {
+set pin_index 0
+dict for {inst_name gates} $macro_gates {
   set macro [$block findInst $inst_name]
-  set paired [expr {[llength $pin_names] > 1}]
-  set cell [expr {$paired ? $::env(MACRO_CLOCK_BUFFER_PAIR) : $::env(MACRO_CLOCK_BUFFER)}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-
+  set outline [$macro getBBox]
   set xs {}
   set ys {}
-  foreach pin_name $pin_names {
+  set gate_names {}
+  foreach entry $gates {
+    lassign $entry gate_name pin_name
+    set gate [$block findInst $gate_name]
     set iterm [$macro findITerm $pin_name]
+    set gated_net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] clkbuf_macro_$pin_index]
+    set net [odb::dbNet_create $block clknet_macro_$pin_index]
+    $net setSigType CLOCK
+    $gated_net setSigType CLOCK
+    $iterm disconnect
     $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $gated_net
+
     set box [$iterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-
-  # Just outside the macro edge that holds the pins
-  set outline [$macro getBBox]
-  if {abs($pin_x - [$outline xMin]) < abs($pin_x - [$outline xMax])} {
-    set buffer_x [expr {[$outline xMin] - 2 * $dbu}]
-  } else {
-    set buffer_x [expr {[$outline xMax] + 1 * $dbu}]
-  }
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-
-  # A macro whose pins lie out of reach of the tree gets a tap buffer too,
-  # placed at the tree, so that the tree drives no long stub. The north row's
-  # clock pins sit at the far end of their macros from the logic.
-  set x [expr {$buffer_x / double($dbu)}]
-  set y [expr {$pin_y / double($dbu)}]
-  set tapped [expr {[nearest_net_distance $candidates $x $y] > $::env(MACRO_CLOCK_REACH)}]
-  if {$tapped} {
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP_BUFFER)] clkbuf_macro_tap_$index]
-    set stub [odb::dbNet_create $block clknet_macro_tap_$index]
-    $stub setSigType CLOCK
-    [$tap findITerm Y] connect $stub
-    [$buffer findITerm A] connect $stub
-    $tap setPlacementStatus PLACED
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {abs($pin_x - [$outline xMin]) < abs($pin_x - [$outline xMax])} {
+      set buffer_x [expr {[$outline xMin] - 2 * $dbu}]
+      set gate_x [expr {[$outline xMin] - 5 * $dbu}]
+    } else {
+      set buffer_x [expr {[$outline xMax] + 1 * $dbu}]
+      set gate_x [expr {[$outline xMax] + 3 * $dbu}]
+    }
+    if {([$outline yMin] + [$outline yMax]) / 2 > $core_middle} {
+      set home_y [expr {[$outline yMin] + $inset}]
+    } else {
+      set home_y [expr {[$outline yMax] - $inset}]
+    }
+    $buffer setLocation $buffer_x $home_y
+    $buffer setPlacementStatus PLACED
+    $gate setLocation $gate_x $home_y
+    $gate setPlacementStatus PLACED
+    lappend xs $gate_x
+    lappend ys $home_y
+    lappend gate_names $gate_name
+    incr pin_index
   }
 
-  # Starting estimates of the delay from the tree pin to the macro pins (ps)
-  set delay [expr {($paired ? 24.0 : 20.0) + ($tapped ? 30.0 : 0.0)}]
-  dict set buffers $index [list $inst_name [lindex $pin_names 0] $x $y $delay $tapped]
+  # Each macro also gets a tap buffer, which can stand at a tree net and
+  # drive the wire to its gates, so that the tree drives no long stub and
+  # no gate drives a long wire. The north row's clock pins sit at the far
+  # end of their macros from the logic, out of reach of the tree, and a gate
+  # adds about 45 ps at SS, so a macro near the tree may also do better
+  # behind a tap buffer at an earlier net than on a leaf net within reach.
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP_BUFFER)] clkbuf_macro_tap_$index]
+  set stub [odb::dbNet_create $block clknet_macro_tap_$index]
+  $stub setSigType CLOCK
+  [$tap findITerm Y] connect $stub
+  $tap setPlacementStatus PLACED
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+  # Starting estimates of the delay from the tree pin to the macro pins,
+  # direct and through the tap buffer (ps)
+  dict set buffers $index [list $inst_name $gate_names $x $y 72.0 105.0]
   incr index
 }
 global_connect
 
-# Each round chooses a net for every macro, then measures the delay from the
-# tree pin to the macro pins for the next round. The last round takes the
-# best net that each macro has had.
+# Mean late arrival of a macro's clock pins (ps)
+proc macro_arrival {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set arrivals {}
+  foreach name $::macro_pin_names {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend arrivals [arrival_ps $inst_name/$name]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set ::macro_pin_names [lsort -unique [lmap entry $::macro_gates {lindex $entry 2}]]
+
+# Cost of a macro's best net in one mode, as choose_net weighs it
+proc choice_cost {candidates x y delay target reach window} {
+  set net_name [choose_net $candidates $x $y $delay $target $reach $window]
+  if {$net_name eq ""} {
+    return [list "" 1e9]
+  }
+  lassign [nearest_pin [dict get $candidates $net_name] $x $y] distance arrival slew
+  set predicted [expr {$arrival + $delay}]
+  set cost [expr {abs($predicted - $target) + 0.2 * $distance}]
+  if {$predicted < [lindex $window 0] || $predicted > [lindex $window 1]} {
+    set cost [expr {$cost + 1000}]
+  }
+  list $net_name $cost
+}
+
+# Each round chooses a net and a mode for every macro, direct within
+# MACRO_CLOCK_REACH or through the tap buffer up to MACRO_CLOCK_TAP_REACH
+# further than the nearest net, then measures the delay of the mode used
+# for the next round. The last round takes the best choice that each macro
+# has had.
 set best {}
 for {set round 1} {$round <= 4} {incr round} {
   set chosen {}
   dict for {index record} $buffers {
-    lassign $record inst_name pin_name x y delay tapped
-    set reach [expr {$tapped ? [nearest_net_distance $candidates $x $y] + 60 : $::env(MACRO_CLOCK_REACH)}]
+    lassign $record inst_name gate_names x y direct_delay tap_delay
     if {$round < 4} {
-      set net_name [choose_net $candidates $x $y $delay $macro_target $reach $macro_window]
+      lassign [choice_cost $candidates $x $y $direct_delay $macro_target $::env(MACRO_CLOCK_REACH) $macro_window] \
+        direct_net direct_cost
+      set tap_reach [expr {min([nearest_net_distance $candidates $x $y] + $::env(MACRO_CLOCK_TAP_REACH),
+                               $::env(MACRO_CLOCK_TAP_WIRE))}]
+      lassign [choice_cost $candidates $x $y $tap_delay $macro_target $tap_reach $macro_window] tap_net tap_cost
+      set tapped [expr {$tap_cost < $direct_cost}]
+      set net_name [expr {$tapped ? $tap_net : $direct_net}]
     } else {
-      set net_name [lindex [dict get $best $index] 1]
+      lassign [lrange [dict get $best $index] 1 2] net_name tapped
     }
-    set first [$block findInst [expr {$tapped ? "clkbuf_macro_tap_$index" : "clkbuf_macro_$index"}]]
-    set input [$first findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
+    set net [$block findNet $net_name]
+    set tap [$block findInst clkbuf_macro_tap_$index]
+    set tap_input [$tap findITerm A]
+    if {[$tap_input getNet] ne "NULL"} {
+      $tap_input disconnect
     }
-    $input connect [$block findNet $net_name]
-    dict set chosen $index [list $net_name [$first getName]]
-
+    set gate_net [expr {$tapped ? [[$tap findITerm Y] getNet] : $net}]
+    foreach gate_name $gate_names {
+      set input [[$block findInst $gate_name] findITerm CLK]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect $gate_net
+    }
     if {$tapped} {
+      $tap_input connect $net
       lassign [nearest_point [dict get $candidates $net_name] $x $y] distance tap_x tap_y
-      $first setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+      $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+      set first clkbuf_macro_tap_$index/A
+    } else {
+      set first [lindex $gate_names 0]/CLK
     }
+    dict set chosen $index [list $net_name $first $tapped]
   }
   estimate_parasitics -placement
 
   set errors {}
   dict for {index record} $buffers {
-    lassign $record inst_name pin_name x y delay tapped
-    lassign [dict get $chosen $index] net_name first
+    lassign $record inst_name gate_names x y direct_delay tap_delay
+    lassign [dict get $chosen $index] net_name first tapped
     set distance [lindex [nearest_pin [dict get $candidates $net_name] $x $y] 0]
-    set input_arrival [arrival_ps $first/A]
-    set pin_arrival [arrival_ps $inst_name/$pin_name]
+    set input_arrival [arrival_ps $first]
+    set pin_arrival [macro_arrival $inst_name]
     set error [expr {$pin_arrival - $macro_target}]
     lappend errors $error
     set score [expr {abs($error) + ($pin_arrival < [lindex $macro_window 0] || $pin_arrival > [lindex $macro_window 1] ? 1000 : 0)}]
     if {![dict exists $best $index] || $score < [lindex [dict get $best $index] 0]} {
-      dict set best $index [list $score $net_name]
+      dict set best $index [list $score $net_name $tapped]
     }
-    dict set buffers $index [list $inst_name $pin_name $x $y [expr {$pin_arrival - $input_arrival}] $tapped]
-    puts [format "cts_finish: round %d %-56s %-28s %5.1f um %6.1f ps" \
-      $round $inst_name $net_name $distance $pin_arrival]
+    set delay [expr {$pin_arrival - $input_arrival}]
+    if {$tapped} {
+      set tap_delay $delay
+    } else {
+      set direct_delay $delay
+    }
+    dict set buffers $index [list $inst_name $gate_names $x $y $direct_delay $tap_delay]
+    puts [format "cts_finish: round %d %-56s %-6s %-26s %5.1f um %6.1f ps, tree pin to macro pins %5.1f ps" \
+      $round $inst_name [expr {$tapped ? "tap" : "direct"}] $net_name $distance $pin_arrival $delay]
   }
   puts [format "cts_finish: round %d macro pins %.1f to %.1f ps from target %.1f ps" \
     $round [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $macro_target]
 }
 
-# The macro buffers' inputs load the tree nets that they join.
+# Tap buffers left unused
+set unused 0
+dict for {index record} $buffers {
+  set tap [$block findInst clkbuf_macro_tap_$index]
+  if {[[$tap findITerm A] getNet] eq "NULL"} {
+    set stub [[$tap findITerm Y] getNet]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $stub
+    incr unused
+  }
+}
+puts "cts_finish: [expr {[dict size $buffers] - $unused}] macros behind a tap buffer, $unused direct"
+estimate_parasitics -placement
+
+# The macro gates' clock inputs load the tree nets that they join.
 split_slow_nets macro
 
 # ----------------------------------------------------------------------------

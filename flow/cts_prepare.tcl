@@ -1,27 +1,48 @@
 # ============================================================================
 # cts_prepare.tcl
-# Macro clock pins off the tree before clock tree synthesis
+# Macro clock gates off the tree before clock tree synthesis
 # ============================================================================
 
-# The tree builder would give the 40 macro clock pins a macro tree of their
-# own, clocked well before the registers. They leave the clock net here and
-# are hung on the register tree after it is built, each macro behind its own
-# buffer (cts_finish.tcl).
+# Macro clock gates
+# Every macro clock pin has a clock gate of its own. The gates leave the
+# clock net here, so that the tree builder gives them no macro tree, and are
+# hung on the register tree after it is built, each followed by one buffer
+# beside its macro pin (cts_finish.tcl). A gate driving a 25 fF pin alone
+# would break the clock pin slew limit.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set ::macro_clock_pins {}
+set ::macro_gates {}
 
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend ::macro_gates [list [[$driver getInst] getName] [$inst getName] [[$iterm getMTerm] getName]]
   }
 }
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name
-  [[$block findInst $inst_name] findITerm $pin_name] disconnect
+if {[llength $::macro_gates] != $::env(MACRO_CLOCK_PINS)} {
+  error "cts_prepare: [llength $::macro_gates] macro clock gates found, $::env(MACRO_CLOCK_PINS) expected"
 }
-puts "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off [$clock_net getName]"
+
+set gate_master [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+foreach entry $::macro_gates {
+  set gate [$block findInst [lindex $entry 0]]
+  if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+    error "cts_prepare: [lindex $entry 0] is not clocked from [$clock_net getName]"
+  }
+  $gate swapMaster $gate_master
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] disconnect
+}
+puts "cts_prepare: [llength $::macro_gates] macro clock gates $::env(MACRO_GATE_CELL) taken off [$clock_net getName]"
 
 # Root buffer
 # A strong buffer beside the port drives the tree, so that the port's

@@ -46,7 +46,7 @@ CLOCK_CHECKS   = python3 scripts/clock_checks.py
 
 .PHONY: checks check-clock-insertion check-clock-skew clock-arrival-table \
 	check-clock-slew check-hold-buffers check-slvt check-utilization macro-slacks \
-	check-port-drivers
+	check-port-drivers gate-slacks
 
 checks: check-clock-insertion check-clock-skew clock-arrival-table \
 	check-clock-slew check-hold-buffers check-slvt check-utilization scan-crossing-hold \
@@ -102,6 +102,21 @@ $(CHECK_DIR)/macro_slacks_%.tsv: $(CHECK_ODB) $(CHECK_SPEF) $(MODE_SDC_func) \
 	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF='$(CHECK_SPEF)' CHECK_CORNER=$* CHECK_SDC='$(MODE_SDC_func)' \
 	CHECK_MACROS='$(CHECK_MACROS)' CHECK_OUT=$@.partial \
 	$(OPENROAD_CHECK) scripts/macro_slacks.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.partial $@
+
+# Setup and hold of every clock gate's enable, with its clock and gated pin
+# arrivals, at SS and FF in mode func. A report, for the run records: the 40
+# macro gates and the divider.
+CLOCK_GATES ?= 41
+
+gate-slacks: $(CHECK_DIR)/gate_slacks_SS.tsv $(CHECK_DIR)/gate_slacks_FF.tsv
+
+$(CHECK_DIR)/gate_slacks_%.tsv: $(CHECK_ODB) $(CHECK_SPEF) $(MODE_SDC_func) \
+		scripts/timing_setup.tcl scripts/gate_slacks.tcl
+	@mkdir -p $(dir $@)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF='$(CHECK_SPEF)' CHECK_CORNER=$* CHECK_SDC='$(MODE_SDC_func)' \
+	CHECK_MACROS='$(CHECK_MACROS)' CHECK_GATES=$(CLOCK_GATES) CHECK_OUT=$@.partial \
+	$(OPENROAD_CHECK) scripts/gate_slacks.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	mv $@.partial $@
 
 # Output arrivals and budget slacks at SS and FF in mode func, for the
