@@ -470,51 +470,31 @@ already over 40 ps (``MACRO_CLOCK_SLEW``). Three rounds choose on predicted
 and then measured delays, and a fourth keeps the best choice that each
 macro had. Unused tap buffers are removed.
 
-The buffers do not reach the 10 ps lead. A macro buffer and its stub add 20
-to 24 ps, and the tree nets within reach are mostly leaf nets, which arrive
-near the mean. In probe ctsaxi2 every macro pin arrived 0.3 to 34.7 ps after
-the target in the step's own estimate, and at SS with the platform's wire
-figures 20 of the 40 pins arrived after the mean (-30.1 to +27.2 ps). The
-macros' path slacks in that database (``make macro-slacks``, mode func,
-setup at SS and hold at FF, placement estimate with the platform's wire
-figures) are summarized below, in ps.
+The probes of the gated branch on one placement are listed below, with the
+tree step's own estimate of the macro pins' distance from the target (flow
+wire figures) and the project's checks on the step's database (platform
+wire figures, which read slew about 1.8 times and skew about 1.15 times the
+routed values in release 1.1).
 
-==================== ============= =========== =========== ============ ===========
-Macros               Pin offset    Input       Input       Output       Output
-                     from mean     setup (SS)  hold (FF)   setup (SS)   hold (FF)
-==================== ============= =========== =========== ============ ===========
-atlas banks, 8       -30.1 to -2.4 25.6        7.9         250.0        206.9
-context map, 8       -15.5 to 27.2 117.2       2.2         329.0        217.2
-probability state, 8 -8.7 to 26.0  147.6       -2.2        132.1        189.3
-==================== ============= =========== =========== ============ ===========
+======== ================================================ ============= ========== ==========
+Probe    Macro branch                                     Pins after    Skew, SS   Worst
+                                                          target (ps)   (ps)       slew (ps)
+======== ================================================ ============= ========== ==========
+gate2    gate at the tree net, driving the wire to its    -2.1 to 61.6  76.9       145.7
+         buffer
+gate3    tap buffer only out of reach, gates at the pins  17.8 to 63.0  99.8       101.4
+gate5    the same, wider reach, ``BUFx16f`` tap and       7.8 to 51.2   78.6       134.9
+         ``BUFx12f`` pin buffers
+gate7    tap or direct by cost, gates at the inner end,   7.4 to 48.3   80.7       88.9
+         tap wire at most 75 um (kept)
+======== ================================================ ============= ========== ==========
 
-Each slack is the worst of its group. A later pin gains input setup and
-output hold, and loses input hold and output setup. Input hold at FF is the
-tightest macro constraint, and it is thinnest at the latest pins (-2.2 to
-6.5 ps at the five lane register files 18 to 27 ps after the mean), so the
-slacks do not favour the late pins. Hold repair pads those inputs instead.
-The least setup margin is at the earliest pins (atlas banks 6 and 7, 30 ps
-before the mean), which a later pin would help.
-
-Two more attempts at the lead were probed on the tree step of run
-signoff_5's placement and not kept. The step's own estimate of the pins'
-distance from the target is given below for each (ps, latest pin).
-
-=========================================== ================= ============
-Attempt                                     Macro pins after  Kept
-                                            the target (ps)
-=========================================== ================= ============
-measured-arrival rounds, 15 um reach        0.3 to 34.7       yes
-the same with 40 um reach                   0.3 to 42.2       no
-a tap buffer for every macro still late     2.0 to 33.7       no
-after the first round
-=========================================== ================= ============
-
-A wider reach finds no earlier net near the east lanes, and a tap buffer
-reaches an earlier net only at the cost of its own delay, so the latest
-pins (lane 0, 2 and 3 register files, atlas banks 4 and 5) stay 30 ps late
-in both. Meeting the lead would need a branch of its own for the macros,
-taken off the tree above the H-tree's leaves, which was not built.
+A gate that drives the wire to its buffer breaks the slew limit at the
+buffer, and a tap wire of 90 um or more does so at the gates. The latest
+pins are the north row's lane 0 to 3 register files, whose nearest earlier
+nets lie 60 to 70 um away, and which stay about 35 ps after the registers'
+mean in the step's estimate. Release 1.1's ungated buffers placed its pins
+from 17.1 ps before to 17.7 ps after the mean at SS (run signoff_12).
 
 8.4 Slew repair of the tree nets
 --------------------------------
