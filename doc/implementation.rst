@@ -441,12 +441,14 @@ The tree is built in the steps below.
 
 Every macro clock pin has its own clock gate (specification, section 3.5),
 and no gate drives a macro pin, because an ``ICGx5`` driving a 25 fF pin
-gives about 65 ps of slew at SS. Each gate drives one ``BUFx12f`` beside it,
-which drives the pin along the macro's pin edge. Gate and buffer stand at
-the end of that edge nearest the middle of the core. The north row's clock
-pins lie at the far end of their macros from the logic, so a gate there
-would lengthen the tree's wire and, before placement, pull its enable
-register out of the logic. ``flow/gate_place.tcl`` therefore fixes each gate
+gives about 65 ps of slew at SS. Each gate drives one ``BUFx12f`` beside
+the pin, just outside the macro's pin edge. The gate stands at the end of
+that edge nearest the middle of the core and drives the run along the macro
+to its buffer. The north row's clock pins lie at the far end of their
+macros from the logic, so a gate there would lengthen the tree's wire and,
+before placement, pull its enable register out of the logic. With the
+buffer at the gate's end, its run to the pin read up to 87.8 ps of slew at
+SS once routed (run signoff_13). ``flow/gate_place.tcl`` therefore fixes each gate
 at that end before global placement, because a freely placed gate drew the
 atlas banks' enable registers 16 um beyond the other registers and gave the
 builder's H-tree one more level (probe gate1).

@@ -566,10 +566,11 @@ proc nearest_net_distance {candidates x y} {
 # ----------------------------------------------------------------------------
 
 # Each gated pin gets one buffer just outside the macro edge that holds the
-# pin, and its gate stands beside the buffer, further out. Both stand at the
-# end of that edge nearest the middle of the core, where gate_place.tcl held
-# the gate, so that the tree's wire to the gate stays short and the strong
-# buffer drives the run along the macro to the pin.
+# pin, beside the pin. Its gate stands at the end of that edge nearest the
+# middle of the core, where gate_place.tcl held it, so that the tree's wire
+# to the gate stays short, and drives the run along the macro to the
+# buffer. With the buffer at that end too, its run to the pin read up to
+# 87.8 ps of slew at SS once routed (run signoff_13).
 set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set inset [expr {2 * $dbu}]
@@ -604,6 +605,7 @@ dict for {inst_name gates} $macro_gates {
 
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {abs($pin_x - [$outline xMin]) < abs($pin_x - [$outline xMax])} {
       set buffer_x [expr {[$outline xMin] - 2 * $dbu}]
       set gate_x [expr {[$outline xMin] - 5 * $dbu}]
@@ -616,7 +618,7 @@ dict for {inst_name gates} $macro_gates {
     } else {
       set home_y [expr {[$outline yMax] - $inset}]
     }
-    $buffer setLocation $buffer_x $home_y
+    $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
     $gate setLocation $gate_x $home_y
     $gate setPlacementStatus PLACED
