@@ -18,6 +18,14 @@ gives SIGNOFF PASS, and every step of `make signoff` passes: the project's
 own checks, the scan flush, the four-state check and the read-back of the
 hand-off views. Two items stay open in `signoff/pending`, as listed below.
 
+Main has moved on from release 1.1 towards release 1.2, which gates each of
+the 40 macro clock pins by its own port's access to bring the sustained
+workload's power under 80 mW (145.8 mW in release 1.1). Its RTL, checks,
+flow and specification are in place (from commit 3879f38), and no clean
+`make signoff` of main's design has yet closed release 1.2, so the power
+goal stands in `signoff/pending` and the table below is release 1.1's.
+`git checkout 90c0251 && make signoff` rebuilds release 1.1.
+
 ## Targets and results
 
 Every figure below comes from run signoff_12 at commit 90c0251, unless the
