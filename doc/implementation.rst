@@ -387,7 +387,7 @@ AXI group buffer     ``BUFx12f_ASAP7_75t_L`` ``clkbuf_axi_group_<n>``         up
 macro clock gate     ``ICGx5_ASAP7_75t_L``   ``*.u_clock_gate.u_icg``,        outside the macro's pin edge, at
                                              ``*.u_read_gate.u_icg``,         the end nearest the middle of
                                              ``*.u_write_gate.u_icg``         the core
-macro buffer         ``BUFx12f_ASAP7_75t_L`` ``clkbuf_macro_<n>``, one a pin  beside its gate
+macro buffer         ``BUFx12f_ASAP7_75t_L`` ``clkbuf_macro_<n>``, one a pin  beside its pin
 macro tap buffer     ``BUFx16f_ASAP7_75t_L`` ``clkbuf_macro_tap_<n>``         on the chosen tree net
 ==================== ======================= ================================ ===============================
 
@@ -412,7 +412,10 @@ The tree is built in the steps below.
    registers. Clock wires are estimated with M5's values, because the
    platform's figure is a leaf average and would make the builder buffer
    the trunk far too often.
-3. ``flow/cts_finish.tcl`` cuts every run from the root into equal segments
+3. ``flow/cts_finish.tcl`` takes off any wire buffer that the builder's
+   clock net repair put on the run from the root (a weak SLVT ``BUFx6f``
+   in probe gate2, which added about 13 ps to every sink), then cuts every
+   run from the root into equal segments
    of at most ``CLOCK_TRUNK_SEGMENT`` (80 um) with repeaters, so that the
    slew stays within the clock-pin limit. The constraints are then read
    again, so that clocks are propagated and port budgets count from the
@@ -604,36 +607,19 @@ stops the stage. Each attempt's log is kept in the reports folder as
 =============================
 
 The built design differs from the clock and power plan (*Octree Occupancy
-Decoder Engine: Architecture*, sections 8 and 9, and row DR-11 of
-*ocd_engine: Design Review*) in the points below.
+Decoder Engine: Architecture*, sections 8, 8.1 and 9) in the points below.
 
-1. The plan has a branch near the root for the west column, and a buffered
-   trunk on M5 and M6 that runs east to the middle of the spine and splits
-   north and south. The stock builder makes one H-tree from the middle of
-   the registers instead, reached from the root by a straight chain of
-   repeaters. No layer is assigned to that chain.
-2. The plan has the builder balance the gated AXI branch on extracted
-   arrivals. The builder builds no AXI branch, and the tree step balances
-   it on the placement estimate at SS and FF, with the flow's M5 wire
-   figures. The divider gate stands at the middle of the AXI registers, so
-   that the AXI root's net spans only the register groups, and is fed from
-   the last trunk repeater's output rather than from the root buffer. Paths
-   between the ``clk`` and ``axi_clk`` registers then share the root buffer,
-   the trunk repeaters and their wires up to that output, and common path
-   pessimism removal credits all of it. Fed from the root, the branch would
-   lose that credit over the trunk repeaters and their wires, and would
-   need more balance buffers to make up their delay. That feed was not
-   built.
-3. The builder gets no insertion delay target (the plan's 310 ps). The
-   350 ps limit and the 310 ps target are checked on the routed design.
-   In run signoff_12 the latest sink, an AXI register, arrives at 311.9 ps
-   at SS. The AXI branch is balanced on the tree step's estimate, in which
-   it trails the core registers by 12.1 ps at SS, and once routed it
-   trails them by 25.4 ps. The core registers end at 298.7 ps and the
-   macro pins at 295.8 ps.
-4. Macro clock pins are not clocked 10 ps ahead of the registers' mean
-   (section 8.3), and the measured slacks do not favour the late pins.
-5. The plan and the requirements have signals on M1 to M7 and power straps
+1. The plan balances the AXI branch and the gated macro pins on extracted
+   arrivals. The tree step balances both on the placement estimate at SS
+   and FF, with the flow's M5 wire figures, and the routed design is
+   judged afterwards. In run signoff_14 the AXI registers trail the core
+   registers by 22.8 ps at SS once routed, and the latest sink, an AXI
+   reset synchronizer register, arrives at 306.6 ps, within the plan's
+   310 ps build target. The macro pins arrive from 7.9 ps before to 20.6 ps
+   after the core registers' mean at SS.
+2. The builder gets no insertion delay target. The 350 ps limit and the
+   310 ps target are checked on the routed design (``make checks``).
+3. The plan and the requirements have signals on M1 to M7 and power straps
    on M8 and M9. Signals start at M2, and the power straps are all on M9
    (section 5), so M8 holds only via landings.
 
@@ -653,12 +639,19 @@ Target                    What it does
 ``make synth``            flat synthesis
 ``make place``            floorplan, grid, scan swap and stitch, through
                           detailed placement
-``make cts``              clock tree, macro clock buffers and timing repair
+``make cts``              clock tree, macro clock gates and buffers, and timing
+                          repair
 ``make route``            global and detailed routing, the ECO, filler cells
 ``make gds``              density fill, final report and the GDS
 ``make checks``           clock, hold-buffer, SLVT, utilization and output
                           driver checks, and the clock arrival table
 ``make macro-slacks``     macro clock offsets and path slacks (section 8.3)
+``make gate-slacks``      every clock gate's enable setup and hold, with its
+                          clock and gated pin arrivals
+``make power-table``      power by kind and unit from a sign-off power folder
+                          (``POWER_DIR``), with the gating estimates
+``make gate-activity``    each macro gate's passed edges against its port's
+                          accesses in the bench's workload
 ``make port-timing``      output arrivals and budget slacks at SS and FF
 ``make handoff``          the views for chip integration
 ``make signoff``          ``make gds``, then the sign-off command,
@@ -669,27 +662,97 @@ Target                    What it does
 13. Results
 ===========
 
-The closing run is signoff_12 (``runs/signoff_12.rst``), one clean ``make
-signoff`` at commit 90c0251, in which every step passed. Its results are
-listed below.
+The closing run is signoff_14 (``runs/signoff_14.rst``), one clean ``make
+signoff`` at commit 1e455e8, in which every step passed. Its results and
+those of release 1.1 (run signoff_12) are listed below.
 
-============================================ ==============================
-Figure                                       signoff_12
-============================================ ==============================
-worst setup, func at SS                      +15.7 ps
-worst hold, func at FF and shift at FF       +9.2 ps and +8.9 ps
-insertion delay, SS / FF                     311.9 / 187.6 ps
-skew over flops and macro pins, SS / FF      54.4 / 26.6 ps
-worst tree pin slew, SS / TT / FF            51.4 / 48.0 / 46.6 ps
-hold buffers, share of cell area             4.39%
-SLVT share of cells                          10.53%
-static drop, VDD / VSS                       1.21% / 1.16%
-data pins over a Liberty limit               none
-farthest output driver from its pin          3.06 um
-cells and cell area, macros left out         52,428 and 7,268.6 um2
-============================================ ==============================
+============================================ ============== ==============
+Figure                                       signoff_12     signoff_14
+============================================ ============== ==============
+power, sustained workload at SS              145.76 mW      67.80 mW
+worst setup, func at SS                      +15.7 ps       +8.3 ps
+worst hold, func at FF and shift at FF       +9.2, +8.9 ps  +10.5, +10.5 ps
+insertion delay, SS / FF                     311.9 / 187.6  306.6 / 187.3
+skew over flops and macro pins, SS / FF      54.4 / 26.6    46.8 / 25.2
+worst tree pin slew, SS / TT / FF            51.4/48.0/46.6 50.4/47.4/48.0
+hold buffers, share of cell area             4.39%          4.45%
+SLVT share of cells                          10.53%         14.38%
+static drop, worst rail                      1.21%          0.55%
+data pins over a Liberty limit               none           none
+farthest output driver from its pin          3.06 um        3.06 um
+cells and cell area, macros left out         52,428, 7,269  53,546, 7,310
+============================================ ============== ==============
 
-The latest sink, an AXI register, is 1.9 ps over the plan's 310 ps build
-target (section 11), and the macro clock pins are not clocked early
-(section 8.3). Timing rests on the macros' typical-only views with a 10%
-derate, so every figure is an estimate.
+Timing rests on the macros' typical-only views with a 10% derate, so every
+figure is an estimate, and so does the power figure, which rests on the
+macros' clock-pin energy as well.
+
+14. Power
+=========
+
+14.1 Release 1.1
+----------------
+
+The sustained workload drew 145.8 mW at SS in run signoff_12, of which the
+40 macro clock pins drew 91.5 mW. The macro views charge 1.345 pJ on every
+edge of ``clk``, ``rclk`` and ``wclk`` whatever the enable, and the pins
+toggled in every cycle, while the workload enables an atlas bank in about
+4% of cycles and a lane's register-file port in 12 to 15%.
+*ocd_engine: Power by Kind, Unit and Gating* gives that run's power by kind
+and unit, generated by ``make power-table``, and the saving that each
+measure of the plan would give. Gating each macro pin by its own enable was
+estimated to save about 81 mW, and gating the atlas summary, the atlas
+queue, the output queue and the AXI registers about 2.9 mW together, of
+which 2.6 mW is the atlas summary.
+
+14.2 Measures taken
+-------------------
+
+Every macro clock pin is gated (specification, section 3.5, and section 8.3
+above). No register group is gated. The four candidate groups would save
+about 4% of the gated block's power, the goal is met without them, and a
+gated group of 2,112 registers would need a branch of its own balanced
+against the free tree.
+
+A gate opens in more cycles than its port is used, because its enable is a
+registered superset of the access. ``make gate-activity`` counts, in the
+workload, the edges that each gate passes against its port's accesses.
+The rates are listed below, as a share of ``clk`` cycles.
+
+====================== ============= ===========
+Gate                   Passed edges  Accesses
+====================== ============= ===========
+atlas bank ``clk``     13.9%         4.3%
+context map ``rclk``   13.9%         12.4%
+context map ``wclk``   12.8%         12.8%
+probability ``rclk``   23.5%         14.3%
+probability ``wclk``   12.8%         12.8%
+====================== ============= ===========
+
+An atlas bank's gate opens for all four banks of a buffer in both cycles of
+a fetch, and a probability read gate stays open in a lane's write cycle and
+while a request waits behind it.
+
+14.3 Result
+-----------
+
+The sign-off command reads 67.80 mW at SS for the sustained workload in
+run signoff_14, against 80 mW for the goal and 145.8 mW in release 1.1. The
+figures are listed below, in mW.
+
+================================= =========== ===========
+Figure                            signoff_12  signoff_14
+================================= =========== ===========
+total                             145.76      67.80
+macros, 1.5 mW each included      131.08      53.40
+clock network                     5.73        5.31
+sequential                        6.53        6.55
+combinational                     2.42        2.54
+leakage                           3.75        3.86
+================================= =========== ===========
+
+The figure rests on the macros' typical views and their clock-pin energy,
+so it is an estimate. The gated clock nets take their activity from the
+workload, as every pin does: the power step leaves no pin without an
+annotated activity, and the pin buffers' outputs toggle at an eighth to a
+quarter of the rate of ``clk``.

@@ -108,8 +108,9 @@ counted from its M9 pins inward. The macros' views are placeholders whose
 own power stands for no real SRAM, so 1.5 mW at full rate is added to each
 macro (36 mW over the 24), on top of the cells' power from the sign-off's
 power report. The drop figure holds only for macros that draw at most that
-much. In run signoff_12, with 145.8 mW in all including the macros'
-36 mW, the sign-off reads 1.21% on VDD and 1.16% on VSS. The chip's drop from its
+much. In run signoff_14, with 67.8 mW in all including the macros'
+36 mW, the sign-off reads 0.55% on VDD and 0.47% on VSS (1.21% and 1.16%
+at 145.8 mW in release 1.1). The chip's drop from its
 supply pads to the block's M9 pins adds to the block's own and needs its
 own share of the chip's budget.
 
@@ -330,8 +331,8 @@ and polarity of each chain, with its first and last flop, are written by
 the stitch to ``scan_chains.tsv`` in the flow's results folder, and the
 order of every chain to ``scan_chains_order.tsv``. ``make scan-flush``
 shifts patterns through every chain of the routed netlist with the lengths
-and polarities of that file. In run signoff_12 chains 0 to 5 have 926 flops
-and do not invert, and chains 6 and 7 have 925 flops and invert, 7,406
+and polarities of that file. In run signoff_14 chains 0 to 5 have 929 flops
+and invert, and chains 6 and 7 have 928 flops and do not invert, 7,430
 scan flops in all.
 
 Each chain starts at a buffer beside ``scan_in[i]`` and ends at one beside
@@ -466,10 +467,10 @@ Port              Driver to pin Difference (ps)
 ``bs_tready``     4.30 um       +0.48 to +0.53
 ================= ============= ================
 
-On the views of run signoff_12, the first routed run with the drivers
-beside their pins, every clock-to-output arc reads back within +0.26 ps
-at SS and +0.27 ps at FF (``occ_data[29]`` and ``occ_data[18]``), setup
-and hold again within 0.01 ps, and the read-back passes at both corners.
+On the views of run signoff_14, as on those of run signoff_12, the first
+routed run with the drivers beside their pins, every clock-to-output arc
+reads back within +0.26 ps at SS and +0.27 ps at FF (``occ_data[29]``),
+setup and hold within 0.01 ps, and the read-back passes at both corners.
 
 ``make handoff-readback-damaged`` adds 20 ps to the rising setup arc of
 ``bs_tvalid`` in a copy of the SS model. It fails unless that arc was
@@ -507,7 +508,8 @@ Integration must allow for the limits of the views below.
 6. The clock-to-output tables leave out the resistance of the wire from
    the port driver to the pin (section 10). With every output's driver
    within 5 um of its pin, that leaves an arc up to 0.27 ps optimistic at
-   5 fF (run signoff_12), against 5.02 ps on the views of release 1.0.
+   5 fF (runs signoff_12 and signoff_14), against 5.02 ps on the views of
+   release 1.0.
 7. The resets get a setup arc against ``clk`` that counts the clock tree,
    in place of the block's ``set_max_delay``. The chip must bound each
    reset itself.
@@ -522,18 +524,13 @@ Integration must allow for the limits of the views below.
 12. Open Misses
 ===============
 
-Run signoff_12 gives SIGNOFF PASS, and every step of its ``make signoff``
-passes. The items below stay open in ``signoff/pending``.
+Run signoff_14 gives SIGNOFF PASS with the power goal met, and every step
+of its ``make signoff`` passes. The item below stays open in
+``signoff/pending``.
 
 =============================== ================================================
 Item                            Miss
 =============================== ================================================
-macro clock pins                not clocked 10 ps early, but from 17.1 ps
-                                early to 17.7 ps late against the core
-                                registers' mean at SS (signoff_12, section 6)
-latest sink                     311.9 ps at SS at an AXI register, against the
-                                plan's 310 ps build target; the 350 ps limit
-                                is met (signoff_12)
 throughput at ``LOOKAHEAD`` 2   9.5006 cycles a node, against the nine that
                                 the requirements give; the block is built at
                                 ``LOOKAHEAD`` 3, where it meets 8.000

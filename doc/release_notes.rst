@@ -170,3 +170,88 @@ Two rows stand in ``signoff/pending``: ``clock_tree_plan`` (the divider
 gate's feed, the macro lead and the 310 ps build target) and
 ``sim_lookahead`` (9.5006 cycles per node at ``LOOKAHEAD`` 2 against the
 requirements' nine). The weaknesses listed in section 1.5 still stand.
+
+3. Release 1.2
+==============
+
+3.1 Contents
+------------
+
+Release 1.2 is the design of commit 1e455e8. It gates each of the 40 macro
+clock pins by its own port's access (*ocd_engine: Specification*, section
+3.5), which takes the sustained workload's power at SS from 145.8 mW to
+67.8 mW, against the release's goal of at most 80 mW. The RTL gains the 40
+gates and their registered enables, and an assertion that no enabled macro
+access meets a closed gate. The flow fixes the gates beside the logic
+before placement, hangs them on the register tree directly or behind a tap
+buffer, and gives each pin one buffer beside it (*ocd_engine: Physical
+Implementation*, sections 8.3 and 14). No register group is gated. Its
+closing run is signoff_14 (``runs/signoff_14.rst``), one ``make signoff
+FLOW_VARIANT=signoff14 FLOW_CORES=12`` from a clean clone of that commit.
+Run signoff_13, at commit da3fd62, missed the clock slew limit at eight
+macro pins (``runs/signoff_13.rst``).
+
+3.2 Sign-off verdict
+--------------------
+
+Every step of the closing run's ``make signoff`` passed but the sign-off
+command, which failed its goals and record groups alone: the commit still
+listed the power goal in ``signoff/pending``, which the met goal then
+asked to remove, and ``runs/signoff.csv`` held release 1.1's power and
+synthesis cell count. With the row removed, ``signoff run
+signoff/ocd_engine.toml --record`` on the closing run's database
+re-recorded ``runs/signoff.csv``, and ``--release`` on the same database,
+at the commit that holds this release's pending list and sign-off record
+(@COMMIT@), gave the verdict below.
+
+.. code-block:: text
+
+   @RELEASE@
+
+The clone of the closing run has no locked copy beside it, so the lock is
+not applicable there, and CI checks it on every commit.
+
+3.3 Figures
+-----------
+
+The figures of the closing run against the targets are given below, with
+release 1.1's power for comparison. Timing rests on the macros'
+typical-only views with a 10% derate, and the power on their typical views
+and clock-pin energy.
+
+================================================ ==================== ============================== ========
+Target                                           Limit                signoff_14                     Status
+================================================ ==================== ============================== ========
+power, sustained workload at SS                  80 mW                67.8 mW (145.8 in release 1.1) met
+cells at ``LOOKAHEAD`` 3, nearest 50,000         about 50,000         53,369                         met
+cycles per node, workload                        8.0                  8.000                          met
+latency                                          18 cycles            18                             met
+setup, every mode and corner                     no negative slack    +8.3 ps (func, SS)             met
+hold, every mode and corner                      no negative slack    +10.5 ps (func and shift, FF)  met
+insertion delay, SS / FF                         350 ps               306.6 / 187.3 ps               met
+tree built for, SS (plan)                        310 ps               306.6 ps                       met
+skew with macro pins, SS / FF                    80 ps                46.8 / 25.2 ps                 met
+clock tree pin slew, SS / TT / FF                60 ps                50.4 / 47.4 / 48.0 ps          met
+data slew and capacitance                        Liberty's limits     no pin over                    met
+hold buffers                                     under 10%            4.45%                          met
+SLVT share                                       25%                  14.38%                         met
+utilization at the start                         53%                  53.83%                         met
+static IR drop, VDD / VSS                        3%                   0.55% / 0.47%                  met
+power only on M8 and M9                          M8, M9               M9 straps only                 met
+DRC and LVS                                      clean                clean                          met
+scan flush, 8 chains                             no miss              no miss                        met
+output driver to its pin                         5 um                 3.06 um                        met
+hand-off read-back                               1 ps                 0.27 ps clock to output        met
+================================================ ==================== ============================== ========
+
+3.4 Open items
+--------------
+
+One row stands in ``signoff/pending``: ``sim_lookahead`` (9.5006 cycles
+per node at ``LOOKAHEAD`` 2 against the requirements' nine). The
+``clock_tree_plan`` row is closed, since the tree follows the revised plan
+and meets its 310 ps build target. Four drawn mutants survive the sign-off's
+bench runs; three of them only open a macro gate in more cycles and are
+caught by ``make gate-activity-probe``. The macro gates open in more cycles
+than their ports are used, and ``test_mode`` hides the gates' enable logic
+from capture. The weaknesses listed in section 1.5 still stand.

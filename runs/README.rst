@@ -48,6 +48,9 @@ ports_1           CTS        2.7        --           11.9     --         --    -
 signoff_10        GDS        8.3        0.0          7.8      0          0     7,263      52,474   54.5%  90 min
 signoff_11        route      --         --           --       0          39    --         --       --     stopped
 signoff_12        GDS        15.7       0.0          9.2      0          0     7,269      52,428   54.5%  61 min
+gate1 to gate7    CTS        0.5 to 2.3 --           13.5     --         --    --         --       --     --
+signoff_13        GDS        0.5        0.0          6.4      0          0     7,315      53,612   54.7%  70 min
+signoff_14        GDS        8.3        0.0          10.5     0          0     7,310      53,546   54.7%  73 min
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2). In the placement

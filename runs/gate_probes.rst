@@ -36,7 +36,7 @@ highest register stands at 126.6 um, as in release 1.1 (126.9 um).
 
 The builder's clock net repair then put a ``BUFx6f`` SLVT wire buffer on
 the run from the root buffer (``RSZ-0048``), which the trunk step did not
-expect. It added about 15 ps to every sink and hid the first H-tree net
+expect. It added about 13 ps to the registers' mean and hid the first H-tree net
 from the step that buffers its far clusters. The tree step now removes it
 and lets the trunk repeaters drive the run.
 

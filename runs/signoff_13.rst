@@ -3,9 +3,9 @@
 .. First full run with gated macro clocks
 .. ============================================================================
 
-=====================================================
+======================================================
 Run signoff_13: first full run with gated macro clocks
-=====================================================
+======================================================
 
 1. Changes
 ==========

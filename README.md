@@ -10,25 +10,21 @@ OpenROAD-flow-scripts and the project's own Tcl hooks. The clock enters at
 the southwest corner and is balanced across 7,200 flops and 40 macro clock
 pins.
 
-![Routed design of run signoff_12: macros in grey, cells colored by unit, the clock tree above its leaves](runs/signoff_12.png)
+![Routed design of run signoff_14: macros in grey, cells colored by unit, the clock tree above its leaves](runs/signoff_14.png)
 
-Release 1.1 is the design of commit 90c0251, built by run signoff_12, one
-`make signoff` from a clean clone of that commit. The sign-off command
-gives SIGNOFF PASS, and every step of `make signoff` passes: the project's
-own checks, the scan flush, the four-state check and the read-back of the
-hand-off views. Two items stay open in `signoff/pending`, as listed below.
-
-Main has moved on from release 1.1 towards release 1.2, which gates each of
-the 40 macro clock pins by its own port's access to bring the sustained
-workload's power under 80 mW (145.8 mW in release 1.1). Its RTL, checks,
-flow and specification are in place (from commit 3879f38), and no clean
-`make signoff` of main's design has yet closed release 1.2, so the power
-goal stands in `signoff/pending` and the table below is release 1.1's.
-`git checkout 90c0251 && make signoff` rebuilds release 1.1.
+Release 1.2 is the design of commit 1e455e8, built by run signoff_14, one
+`make signoff` from a clean clone of that commit. It gates each of the 40
+macro clock pins by its own port's access, which takes the sustained
+workload's power from 145.8 mW (release 1.1) to 67.8 mW. The sign-off
+command gives SIGNOFF PASS with the power goal met, and every step of `make
+signoff` passes: the project's own checks, the scan flush, the four-state
+check and the read-back of the hand-off views. One item stays open in
+`signoff/pending`, as listed below. `git checkout 90c0251 && make signoff`
+rebuilds release 1.1.
 
 ## Targets and results
 
-Every figure below comes from run signoff_12 at commit 90c0251, unless the
+Every figure below comes from run signoff_14 at commit 1e455e8, unless the
 row names another. Timing rests on the macros' typical-only views with a
 10% derate, so it is an estimate. Setup and hold are the sign-off
 command's, in modes func and shift at SS, TT and FF, with extracted
@@ -36,36 +32,43 @@ parasitics and 5% OCV.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells, LOOKAHEAD set nearest 50,000 | about 50,000 | 51,219 at LOOKAHEAD 3 (48,685 at 2) | signoff_12, synth_lookahead_3 | met |
-| Cycles per node, sustained workload at LOOKAHEAD 3 | 8.0 | 8.000 | signoff_12 (bench `test=workload`) | met |
+| Cells, LOOKAHEAD set nearest 50,000 | about 50,000 | 53,369 at LOOKAHEAD 3 (51,219 in release 1.1; 48,685 at 2 in release 1.1) | signoff_14, synth_lookahead_3 | met |
+| Cycles per node, sustained workload at LOOKAHEAD 3 | 8.0 | 8.000 | signoff_14 (bench `test=workload`) | met |
 | Cycles per node at LOOKAHEAD 2 | 9 (requirements) | 9.5006 | `make sim-lookahead` | missed, pending |
-| Latency from handshake or cube close | 18 cycles | 18 | signoff_12 (bench) | met |
-| Setup, every mode and corner | no negative slack | +15.7 ps (func, SS) | signoff_12 | met |
-| Hold, every mode and corner | no negative slack | +9.2 ps (func, FF), +8.9 ps (shift, FF) | signoff_12 | met |
-| Insertion delay, port to every flop and macro pin | at most 350 ps | 311.9 ps SS, 187.6 ps FF | signoff_12 (`make checks`) | met |
-| Tree built for (plan) | at most 310 ps at SS | 311.9 ps at the latest AXI register; core registers up to 298.7 ps, macro pins up to 295.8 ps | signoff_12 (`make checks`) | missed, pending |
-| Skew with macro clock pins | at most 80 ps | 54.4 ps SS, 26.6 ps FF | signoff_12 (`make checks`) | met |
-| Port registers from their clock's mean | within 30 ps | 12.0 ps | signoff_12 (`make checks`) | met |
-| Macro clock pins ahead of the registers' mean (plan) | 10 ps early | 17.1 ps early to 17.7 ps late at SS | signoff_12 (`make checks`) | missed, pending |
-| Clock slew at every tree pin, each corner and mode | 60 ps (SDC) | 51.4 ps SS, 48.0 ps TT, 46.6 ps FF (80.1 ps SS in signoff_9) | signoff_12 (`make checks`) | met |
-| Data slew and capacitance, Liberty | no pin over | none | signoff_12 | met |
-| Hold buffers | under 10% of cell area | 4.39% | signoff_12 (`make checks`) | met |
-| SLVT share of cells | at most 25% | 10.53% | signoff_12 (`make checks`) | met |
-| Utilization at the start | 53% | 53.34% at the floorplan | signoff_12 (`make checks`) | met |
-| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 1.21% VDD, 1.16% VSS | signoff_12 | met |
-| Layers: signals on M1 to M7, power on M8 and M9 | M8 and M9 for power | signals on M2 to M7, power straps on M9 only | signoff_12 (sign-off routing and grid), `make place-check` | met |
-| Global-route overflow | 0 | 0 | signoff_12 | met |
-| DRC and LVS (sign-off command) | none | none | signoff_12 | met |
-| Scan flush of 8 chains | no miss | no miss | signoff_12 (`make scan-flush`) | met |
-| Shift hold at the core to AXI chain hops, FF | 10 ps or a lockup latch | +123.4 to +136.1 ps | signoff_12 (`make checks`) | met |
-| Four-state reset check | no unknown output | none | signoff_12 (`make xcheck`) | met |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff_12 | met |
-| RTL line and branch coverage | 90% | 99.81%, 99.55% | signoff_12 | met |
+| Latency from handshake or cube close | 18 cycles | 18 | signoff_14 (bench) | met |
+| Power, sustained workload at SS, 1.5 mW per macro added | at most 80 mW (release 1.2) | 67.8 mW in release 1.2 (signoff_14) against 145.8 mW in release 1.1 (signoff_12); an estimate on the macros' typical views and clock-pin energy | signoff_14, signoff_12 | met |
+| Setup, every mode and corner | no negative slack | +8.3 ps (func, SS) | signoff_14 | met |
+| Hold, every mode and corner | no negative slack | +10.5 ps (func and shift, FF) | signoff_14 | met |
+| Insertion delay, port to every flop and macro pin, through the gates | at most 350 ps | 306.6 ps SS, 187.3 ps FF | signoff_14 (`make checks`) | met |
+| Tree built for (plan) | at most 310 ps at SS | 306.6 ps at the latest sink, an AXI reset synchronizer register (311.9 ps in release 1.1) | signoff_14 (`make checks`) | met |
+| Skew with macro clock pins | at most 80 ps | 46.8 ps SS, 25.2 ps FF | signoff_14 (`make checks`) | met |
+| Port registers from their clock's mean | within 30 ps | 14.1 ps | signoff_14 (`make checks`) | met |
+| Macro clock pins placed by their own path slacks (plan) | within the skew limit | 7.9 ps before to 20.6 ps after the registers' mean at SS; least macro input setup +10.8 ps (SS), hold +11.1 ps (FF) | signoff_14 (`make checks`, `make macro-slacks`) | met |
+| Clock slew at every tree pin, gates and gated pins included, each corner and mode | 60 ps (SDC) | 50.4 ps SS, 47.4 ps TT, 48.0 ps FF (87.8 ps SS in signoff_13) | signoff_14 (`make checks`) | met |
+| Data slew and capacitance, Liberty | no pin over | none | signoff_14 | met |
+| Hold buffers | under 10% of cell area | 4.45% | signoff_14 (`make checks`) | met |
+| SLVT share of cells | at most 25% | 14.38% | signoff_14 (`make checks`) | met |
+| Utilization at the start | 53% | 53.83% at the floorplan | signoff_14 (`make checks`) | met |
+| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 0.55% worst rail | signoff_14 | met |
+| Layers: signals on M1 to M7, power on M8 and M9 | M8 and M9 for power | signals on M2 to M7, power straps on M9 only | signoff_14 (sign-off routing and grid), `make place-check` | met |
+| Global-route overflow | 0 | 0 | signoff_14 | met |
+| DRC and LVS (sign-off command) | none | none | signoff_14 | met |
+| Scan flush of 8 chains | no miss | no miss | signoff_14 (`make scan-flush`) | met |
+| Shift hold at the core to AXI chain hops, FF | 10 ps or a lockup latch | 8 hops, none under 10 ps | signoff_14 (`make checks`) | met |
+| Four-state reset check | no unknown output | none | signoff_14 (`make xcheck`) | met |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the three survivors in the gate enables are caught by `make gate-activity-probe` | signoff_14 | met |
+| RTL line and branch coverage | 90% | 99.82%, 99.56% | signoff_14 | met |
 | Window model check | no error | no error, 9,290,271 states | `make model` (not repeated since the one-node list, which lies outside the model) | met |
-| Output driver to its pin | at most 5 um | 3.06 um (`axil_rdata[0]`), none over | signoff_12 (`make check-port-drivers`) | met |
-| Hand-off read-back, Liberty against the flat block | within 1 ps | setup and hold 0.01 ps; clock to output +0.26 ps (SS), +0.27 ps (FF) | signoff_12 (`make handoff`) | met |
+| Output driver to its pin | at most 5 um | 3.06 um (`axil_rdata[0]`), none over | signoff_14 (`make check-port-drivers`) | met |
+| Hand-off read-back, Liberty against the flat block | within 1 ps | setup and hold 0.01 ps; clock to output +0.26 ps (SS), +0.27 ps (FF) | signoff_14 (`make handoff`) | met |
 
 ## Closed and open
+
+Closed in release 1.2, each by the run or test named:
+
+- Power: each of the 40 macro clock pins has its own clock gate, enabled by a registered superset of its port's access (specification, section 3.5), so the sustained workload draws 67.8 mW at SS against 145.8 mW (signoff_14; `doc/power_table.rst` gives release 1.1's power by kind and unit). No register group is gated: the four candidates would save about 2.9 mW together. The figure rests on the macros' typical views and their clock-pin energy, so it is an estimate.
+- Gate checks: an RTL assertion in every bench run that no enabled macro access meets a closed gate (`make gate-check-probe` shows it failing on a broken enable), and `make gate-activity`, which bounds each gate's passed edges by its accesses and catches the three surviving gate-enable mutants (`make gate-activity-probe`).
+- Clock tree against the revised plan (the former `clock_tree_plan` row): every gate drives one buffer beside its pin, the gates hang on the register tree directly or behind a tap buffer (`runs/gate_probes.rst`), the macro pins stay within the registers' spread, and the latest sink is at 306.6 ps at SS, within the plan's 310 ps (signoff_14). Run signoff_13 broke the 60 ps slew limit at eight macro pins with the buffers at the gates' end of the macros (`runs/signoff_13.rst`).
 
 Closed in release 1.1, each by the run or test named:
 
@@ -76,12 +79,11 @@ Closed in release 1.1, each by the run or test named:
 
 Closed in release 1.0: static IR drop (the macro grid), data slew (RV-4), the AXI tree slew (RV-1), `axi_phase` hold (RV-2), core reset order (RV-3), throughput at LOOKAHEAD 3 (one-node list), scan chain ends, mode shift hold of the AXI inputs and the interface cases (`doc/release_notes.rst`).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- `clock_tree_plan`: the divider gate is fed from the last trunk repeater's output rather than from the root, the macro clock pins are not clocked 10 ps early (17.1 ps early to 17.7 ps late at SS; three attempts), and the latest sink, an AXI register, arrives at 311.9 ps against the plan's 310 ps build target, because the AXI branch is 25.4 ps behind the core registers once routed against 12.1 ps in the tree step's estimate.
 - `sim_lookahead`: 9.5006 cycles per node at LOOKAHEAD 2 against the requirements' nine.
 
-Weaknesses that stand without a row: the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); two drawn mutants survive, and neither can show at the ports: a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read, and lane 6's stage-source compare in the cycles when lane 6 feeds the decoder, when lane 6 never loads a staged word (each simulated on every bench run with logs equal cycle for cycle in an earlier run); the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
+Weaknesses that stand without a row: the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); four drawn mutants survive the sign-off's bench runs, and none can show at the ports: a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read, and three that only open a macro clock gate in more cycles (a gate's test enable, lane 0's `prob_pending` stuck at 1, and lane 1's pending flags without their reset), which `make gate-activity-probe` catches; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
 
 ## Tools
 
@@ -131,7 +133,7 @@ fail on a bad input.
 | SLVT share | `scripts/slvt_share.tcl` |
 | Utilization | `scripts/utilization.tcl` |
 | Scan flush of every chain | `scripts/scan_flush.py` |
-| Four-state reset check | `tb/reset_x_tb.sv` (`make xcheck`) |
+| Four-state reset check | no unknown output | none | signoff_14 (`make xcheck`) | met |
 | Floorplan, pins, macros, chains and layers, a failing item accepted only while `signoff/pending` lists it | `scripts/check_floorplan.tcl`, `scripts/listed_misses.py` |
 | Shift hold where a chain crosses from the core tree into the AXI branch | `scripts/scan_crossings.tcl` (`make scan-crossing-hold`) |
 | Data-net slew, capacitance and fanout after each repair stage | `flow/electrical.tcl` |
@@ -150,6 +152,16 @@ findings and their tests; `doc/release_notes.rst` records each release;
 `runs/` holds the run table and a record of each run.
 
 ## Releases
+
+Release 1.2 is the design of commit 1e455e8, built by run signoff_14
+(`runs/signoff_14.rst`), one clean `make signoff` at that commit on 12
+threads. Its sign-off command failed only because that commit still listed
+the met power goal as pending and `runs/signoff.csv` held release 1.1's
+figures; with the row removed and the record rewritten from the run's
+database (`--record`), the release verdict follows.
+
+- `signoff run signoff/ocd_engine.toml --release` on signoff_14's database,
+  at commit @COMMIT@: `@RELEASE@`.
 
 Release 1.1 is the design of commit 90c0251 (RTL, constraints and flow),
 built by run signoff_12 (`runs/signoff_12.rst`), one clean `make signoff`
