@@ -202,14 +202,15 @@ synthesis cell count. With the row removed, ``signoff run
 signoff/ocd_engine.toml --record`` on the closing run's database
 re-recorded ``runs/signoff.csv``, and ``--release`` on the same database,
 at the commit that holds this release's pending list and sign-off record
-(@COMMIT@), gave the verdict below.
+(009684e), gave the verdict below.
 
 .. code-block:: text
 
-   @RELEASE@
+   SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The clone of the closing run has no locked copy beside it, so the lock is
-not applicable there, and CI checks it on every commit.
+The lock check passed in this verdict. The closing run's own clone has no
+locked copy beside it, so the lock was not applicable there, and CI checks
+it on every commit.
 
 3.3 Figures
 -----------

@@ -124,9 +124,13 @@ registers' spread.
 5. Verdict
 ==========
 
+``signoff run signoff/ocd_engine.toml --release`` on this run's database,
+at commit 009684e, which holds the release's pending list and sign-off
+record, gave the verdict below.
+
 .. code-block:: text
 
-   @RELEASE@
+   SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 6. Not checked
 ==============

@@ -161,7 +161,7 @@ figures; with the row removed and the record rewritten from the run's
 database (`--record`), the release verdict follows.
 
 - `signoff run signoff/ocd_engine.toml --release` on signoff_14's database,
-  at commit @COMMIT@: `@RELEASE@`.
+  at commit 009684e: `SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 Release 1.1 is the design of commit 90c0251 (RTL, constraints and flow),
 built by run signoff_12 (`runs/signoff_12.rst`), one clean `make signoff`
