@@ -16,9 +16,11 @@ Release 1.2 is the design of commit 1e455e8, built by run signoff_14, one
 `make signoff` from a clean clone of that commit. It gates each of the 40
 macro clock pins by its own port's access, which takes the sustained
 workload's power from 145.8 mW (release 1.1) to 67.8 mW. The sign-off
-command gives SIGNOFF PASS with the power goal met, and every step of `make
-signoff` passes: the project's own checks, the scan flush, the four-state
-check and the read-back of the hand-off views. One item stays open in
+command's release verdict on that run's database is SIGNOFF PASS with the
+power goal met, and every other step of `make signoff` passes: the
+project's own checks, the scan flush, the four-state check and the
+read-back of the hand-off views. The run's own sign-off step failed only
+because its commit still listed the met goal as pending (see Releases). One item stays open in
 `signoff/pending`, as listed below. `git checkout 90c0251 && make signoff`
 rebuilds release 1.1.
 
@@ -83,7 +85,7 @@ Open, in `signoff/pending` with its figure and cause:
 
 - `sim_lookahead`: 9.5006 cycles per node at LOOKAHEAD 2 against the requirements' nine.
 
-Weaknesses that stand without a row: the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); four drawn mutants survive the sign-off's bench runs, and none can show at the ports: a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read, and three that only open a macro clock gate in more cycles (a gate's test enable, lane 0's `prob_pending` stuck at 1, and lane 1's pending flags without their reset), which `make gate-activity-probe` catches; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
+Weaknesses that stand without a row: the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); four drawn mutants survive the sign-off's bench runs, and none can show at the ports: a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read, and three that only open a macro clock gate in more cycles (a gate's test enable, lane 0's `prob_pending` stuck at 1, and lane 1's pending flags without their reset), which `make gate-activity-probe` catches; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; `make gate-activity` judges the atlas gates' bound on the workload and reset runs only, since the hazards and small_large runs open them up to 8.1 times per access; no check of a gated register group's reset was written, because no group is gated; the gate search is written twice, in `flow/gate_place.tcl` and `flow/cts_prepare.tcl`; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
 
 ## Tools
 
