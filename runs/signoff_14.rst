@@ -65,7 +65,7 @@ worst hold, func FF / shift FF (ps)         +9.2 / +8.9      +10.5 / +10.5
 insertion, SS / FF (ps)                     311.9 / 187.6    306.6 / 187.3
 skew with macro pins, SS / FF (ps)          54.4 / 26.6      46.8 / 25.2
 worst tree pin slew, SS / TT / FF (ps)      51.4/48.0/46.6   50.4/47.4/48.0
-macro pins from the clk mean, SS (ps)       -17.1 to +17.7   -7.9 to +20.6
+macro pin midpoints from clk flops, SS (ps) -17.1 to +17.7   -7.9 to +20.6
 port registers from their mean (ps)         12.0             14.1
 hold buffers (% of cell area)               4.39             4.45
 SLVT share (% of cells)                     10.53            14.38
@@ -73,6 +73,13 @@ static drop, worst rail (%)                 1.21             0.55
 synthesis cells                             51,219           53,369
 placed cells, cell area (um2)               52,428, 7,269    53,546, 7,310
 =========================================== ================ ================
+
+The macro pin row is the offset range of the clock arrival table, written
+by ``scripts/clock_checks.py`` (``make clock-arrival-table``, part of ``make
+checks``) in both runs. Each of the 40 macro clock pins is taken at the
+midpoint of its early and late arrival with extracted parasitics, less the
+mean midpoint of the ``clk`` flops (7,243 flops at 254.6 ps in this run).
+Macro pins are left out of that mean.
 
 The latest sink is an AXI reset synchronizer register at 306.6 ps, within
 the plan's 310 ps build target. The power figure rests on the macros'
@@ -112,8 +119,16 @@ macro inputs, setup at SS               +16.9        +10.8
 macro inputs, hold at FF                +9.7         +11.1
 macro outputs, setup at SS              +110.5       +178.7
 macro outputs, hold at FF               +200.4       +195.0
-macro clock pins from the clk mean, SS  -19.9..+17.9 -10.4..+20.1
+macro late arrival from clk mean, SS    -19.9..+17.9 -10.4..+20.1
 ======================================= ============ ============
+
+The last row is written by ``scripts/macro_slacks.tcl`` on each run's
+database and SPEF. It gives one figure for each of the 24 macros, which is
+the late arrival averaged over the macro's clock pins less the mean late
+arrival of the ``clk`` registers (275.8 ps at SS and 173.4 ps at FF in this
+run). It is not the per-pin midpoint offset of section 3, which is why its
+range differs from the -7.9 to +20.6 ps given there. The offsets that go
+with the least slacks below are of the same kind.
 
 The least input setup is at atlas bank 2 (+10.8 ps at SS, 8.7 ps before
 the mean), and the least input hold at lane 3's probability register file

@@ -135,7 +135,7 @@ fail on a bad input.
 | SLVT share | `scripts/slvt_share.tcl` |
 | Utilization | `scripts/utilization.tcl` |
 | Scan flush of every chain | `scripts/scan_flush.py` |
-| Four-state reset check | no unknown output | none | signoff_14 (`make xcheck`) | met |
+| Four-state reset check | `tb/reset_x_tb.sv` (`make xcheck`) |
 | Floorplan, pins, macros, chains and layers, a failing item accepted only while `signoff/pending` lists it | `scripts/check_floorplan.tcl`, `scripts/listed_misses.py` |
 | Shift hold where a chain crosses from the core tree into the AXI branch | `scripts/scan_crossings.tcl` (`make scan-crossing-hold`) |
 | Data-net slew, capacitance and fanout after each repair stage | `flow/electrical.tcl` |
