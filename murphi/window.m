@@ -10,7 +10,7 @@
 -- Four bin cycles per node leave three cycles between a lane's write and its
 -- next bin, the least in which a repeated read is staged before that bin.
 -- The three patterns are (row 0, entry 0), (row 0, entry 1) and (row 1,
--- entry 0).
+-- entry 0). The make target sets SLOTS for each run.
 
 const
   SLOTS         : 3;
@@ -26,6 +26,10 @@ const
   ADAPT_VALUES  : 2;
   PATTERNS      : 3;
   PATTERN_CODES : 9;
+
+-- A table read of a row written in the same cycle returns these values
+  PROB_POISON   : PROB_VALUES;
+  ADAPT_POISON  : ADAPT_VALUES;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -43,9 +47,9 @@ type
   MapRow      : 0..MAP_ROWS-1;
   MapWay      : 0..MAP_WAYS-1;
   Context     : 0..CONTEXTS-1;
-  Adapt       : 0..ADAPT_VALUES-1;
+  Adapt       : 0..ADAPT_VALUES;
   ProbWay     : 0..PROB_WAYS-1;
-  Prob        : 0..PROB_VALUES-1;
+  Prob        : 0..PROB_VALUES;
   Bit         : 0..1;
   PatternCode : 0..PATTERN_CODES-1;
 
@@ -96,6 +100,7 @@ type
     row     : Context;
     way     : ProbWay;
     prob    : Prob;
+    word    : ProbWord;
   end;
 
   LaneState : record
@@ -105,6 +110,10 @@ type
     map_busy    : boolean;
     map_row     : MapRow;
     map_data    : MapWord;
+    map_patched : boolean;
+    held        : boolean;
+    held_at     : Pattern;
+    held_entry  : MapEntry;
     prob_busy   : boolean;
     prob_row    : Context;
     prob_data   : ProbWord;
@@ -119,12 +128,28 @@ type
 
   CycleStart : record
     writing   : array[Lane] of boolean;
+    held      : array[Lane] of boolean;
     staged    : array[Lane] of boolean;
     map_busy  : array[Lane] of boolean;
     prob_busy : array[Lane] of boolean;
-    mapped    : SlotLaneFlags;
     prob      : array[SlotIndex] of array[Lane] of ProbState;
     free      : boolean;
+  end;
+
+  ReadIssue : record
+    map_slot  : SlotCount;
+    map_row   : MapRow;
+    patched   : boolean;
+    prob      : boolean;
+    prob_row  : Context;
+    served    : array[SlotIndex] of boolean;
+    copy      : boolean;
+    copy_word : ProbWord;
+  end;
+
+  RowsWritten : record
+    map  : array[MapRow] of boolean;
+    prob : array[Context] of boolean;
   end;
 
   Plan : record
@@ -189,6 +214,52 @@ end;
 function UpdateProb(prob: Prob; bin: Bit): Prob;
 begin
   return (prob + 1 + bin) % PROB_VALUES;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Table reads and poison
+-- ----------------------------------------------------------------------------
+
+function PoisonWord(word: ProbWord): boolean;
+begin
+  for k: ProbWay do
+    if word[k] = PROB_POISON then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function PoisonEntry(entry: MapEntry): boolean;
+begin
+  return entry.adapt = ADAPT_POISON;
+end;
+
+function ReadMap(l: Lane; row: MapRow; written: RowsWritten): MapWord;
+var
+  word : MapWord;
+begin
+  if written.map[row] then
+    for e: MapWay do
+      word[e].context := 0;
+      word[e].adapt   := ADAPT_POISON;
+    end;
+    return word;
+  end;
+  return lane[l].table.map[row];
+end;
+
+function ReadProb(l: Lane; row: Context; written: RowsWritten): ProbWord;
+var
+  word : ProbWord;
+begin
+  if written.prob[row] then
+    for k: ProbWay do
+      word[k] := PROB_POISON;
+    end;
+    return word;
+  end;
+  return lane[l].table.prob[row];
 end;
 
 function PatternOf(code: PatternCode; l: Lane): Pattern;
@@ -321,12 +392,14 @@ begin
         lane[l].table.prob[c][k] := 0;
       end;
     end;
-    lane[l].writing   := false;
-    lane[l].map_busy  := false;
-    lane[l].prob_busy := false;
-    lane[l].staged    := false;
-    lane[l].decoded   := 0;
-    lane[l].written   := 0;
+    lane[l].writing     := false;
+    lane[l].map_busy    := false;
+    lane[l].map_patched := false;
+    lane[l].held        := false;
+    lane[l].prob_busy   := false;
+    lane[l].staged      := false;
+    lane[l].decoded     := 0;
+    lane[l].written     := 0;
     shadow[l] := lane[l].table;
   end;
   MakePlan();
@@ -356,6 +429,7 @@ begin
     way := slot[d].sibling;
   end;
   prob := lane[l].staged_word[way];
+  assert !PoisonEntry(entry) & prob != PROB_POISON "poison at the bin";
 
   -- sequential model
   alias
@@ -376,6 +450,8 @@ begin
   fresh.row     := entry.context;
   fresh.way     := way;
   fresh.prob    := UpdateProb(prob, bin);
+  fresh.word    := lane[l].staged_word;
+  fresh.word[way] := fresh.prob;
   lane[l].decoded := lane[l].decoded + 1;
   if SiblingSource(l) then
     slot[d].sibling := bin;
@@ -425,19 +501,115 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Read choice at the start of the cycle
+-- ----------------------------------------------------------------------------
+
+procedure ChooseReads(l: Lane; var reads: ReadIssue);
+var
+  oldest : SlotCount;
+  row    : Context;
+  served : SlotCount;
+begin
+  undefine reads;
+  reads.map_slot := SLOTS;
+  reads.patched  := false;
+  reads.prob     := false;
+  reads.copy     := false;
+  for j: SlotIndex do
+    reads.served[j] := false;
+  end;
+
+  -- map read port, oldest slot first
+  oldest := SLOTS;
+  for j: SlotIndex do
+    if oldest = SLOTS & j < used & !slot[j].lane[l].decoded
+       & slot[j].lane[l].map = MAP_WAIT then
+      oldest := j;
+    end;
+  end;
+  if oldest < SLOTS then
+    if lane[l].held then
+      cover "map read held by a held write" true;
+    else
+      reads.map_slot := oldest;
+      reads.map_row  := slot[oldest].lane[l].pattern.row;
+    end;
+  end;
+
+  -- probability read port, oldest request first
+  -- The read serves every slot that waits for its row in this cycle. A slot
+  -- that starts to wait in the next cycle issues a read of its own.
+  oldest := SLOTS;
+  for j: SlotIndex do
+    if oldest = SLOTS & j < used & !slot[j].lane[l].decoded
+       & (slot[j].lane[l].prob = PROB_WAIT & slot[j].lane[l].map = MAP_DONE
+          | slot[j].lane[l].prob = PROB_STALE) then
+      oldest := j;
+    end;
+  end;
+  if oldest < SLOTS then
+    row := slot[oldest].lane[l].entry.context;
+    served := 0;
+    for j: SlotIndex do
+      if j < used & !slot[j].lane[l].decoded
+         & (slot[j].lane[l].prob = PROB_WAIT & slot[j].lane[l].map = MAP_DONE
+            | slot[j].lane[l].prob = PROB_STALE) then
+        if slot[j].lane[l].entry.context = row then
+          reads.served[j] := true;
+          served := served + 1;
+        else
+          cover "probability read held by an older request" true;
+        end;
+      end;
+    end;
+    cover "one read serves two slots" served > 1;
+    reads.prob     := true;
+    reads.prob_row := row;
+  end;
+end;
+
+-- ----------------------------------------------------------------------------
 -- Lane write and forwarding rules
 -- ----------------------------------------------------------------------------
 
-procedure WriteLane(l: Lane; var hit: SlotLaneFlags);
+procedure WriteHeld(l: Lane; var written: RowsWritten);
+begin
+  alias
+    at : lane[l].held_at
+  do
+    lane[l].table.map[at.row][at.way] := lane[l].held_entry;
+    written.map[at.row] := true;
+    cover "held write with a read of its row in flight"
+      lane[l].map_busy & lane[l].map_row = at.row;
+  end;
+  lane[l].held := false;
+  undefine lane[l].held_at;
+  undefine lane[l].held_entry;
+end;
+
+-- A read issued in the write cycle counts for that write as a read in
+-- flight. A map read in the write cycle holds the map write for one cycle.
+procedure WriteLane(l: Lane; var start: CycleStart; var reads: ReadIssue;
+                    var written: RowsWritten; var hit: SlotLaneFlags);
 begin
   alias
     update : lane[l].write
   do
     assert update.node = lane[l].written "lane writes out of decode order";
+    assert !start.held[l] "held write meets the lane's next write";
     lane[l].written := lane[l].written + 1;
 
-    lane[l].table.map[update.pattern.row][update.pattern.way] := update.entry;
     lane[l].table.prob[update.row][update.way] := update.prob;
+    written.prob[update.row] := true;
+    assert lane[l].table.prob[update.row] = update.word "writer's word differs from its row";
+    if reads.map_slot < SLOTS then
+      lane[l].held       := true;
+      lane[l].held_at    := update.pattern;
+      lane[l].held_entry := update.entry;
+    else
+      lane[l].table.map[update.pattern.row][update.pattern.way] := update.entry;
+      written.map[update.pattern.row] := true;
+    end;
 
     -- rule 1
     for j: SlotIndex do
@@ -450,6 +622,21 @@ begin
     if lane[l].map_busy & lane[l].map_row = update.pattern.row then
       lane[l].map_data[update.pattern.way] := update.entry;
       cover "rule 1, map read data" true;
+    end;
+    if reads.map_slot < SLOTS then
+      alias
+        reader : slot[reads.map_slot].lane[l]
+      do
+        if reader.pattern.row != update.pattern.row then
+          cover "map read in a write cycle, another row" true;
+        elsif reader.pattern.way = update.pattern.way then
+          reader.entry  := update.entry;
+          reads.patched := true;
+          cover "map read in a write cycle, same row and entry" true;
+        else
+          cover "map read in a write cycle, same row, other entry" true;
+        end;
+      end;
     end;
 
     -- rule 2
@@ -469,6 +656,15 @@ begin
       lane[l].staged_word[update.way] := update.prob;
       cover "rule 2, staged word" true;
     end;
+    if reads.prob then
+      if reads.prob_row = update.row then
+        reads.copy      := true;
+        reads.copy_word := update.word;
+        cover "probability read in a write cycle of the written row" true;
+      else
+        cover "probability read in a write cycle of another row" true;
+      end;
+    end;
 
     -- rule 3
     if update.entry.context != update.row then
@@ -476,11 +672,14 @@ begin
         if j < used & !slot[j].lane[l].decoded & slot[j].lane[l].map != MAP_FRONT
            & slot[j].lane[l].pattern = update.pattern
            & (slot[j].lane[l].prob = PROB_FIRST | slot[j].lane[l].prob = PROB_VALID
-              | slot[j].lane[l].prob = PROB_REPEAT) then
-          slot[j].lane[l].prob := PROB_STALE;
+              | slot[j].lane[l].prob = PROB_REPEAT | reads.served[j]) then
           hit[j][l] := true;
           cover "rule 3, repeated read" true;
           cover "rule 3, repeated read of a staged word" lane[l].staged & j = Owner(l);
+          cover "rule 3, read issued in the write cycle" reads.served[j];
+          if !reads.served[j] then
+            slot[j].lane[l].prob := PROB_STALE;
+          end;
         end;
       end;
     end;
@@ -500,14 +699,18 @@ var
 begin
   owner := Owner(l);
 
+  -- an entry patched in the read's own cycle is kept
   if start.map_busy[l] then
     for j: SlotIndex do
       if j < used & !slot[j].lane[l].decoded & slot[j].lane[l].map = MAP_READ then
-        slot[j].lane[l].entry := lane[l].map_data[slot[j].lane[l].pattern.way];
-        slot[j].lane[l].map   := MAP_DONE;
+        if !lane[l].map_patched then
+          slot[j].lane[l].entry := lane[l].map_data[slot[j].lane[l].pattern.way];
+        end;
+        slot[j].lane[l].map := MAP_DONE;
       end;
     end;
-    lane[l].map_busy := false;
+    lane[l].map_busy    := false;
+    lane[l].map_patched := false;
     undefine lane[l].map_row;
     undefine lane[l].map_data;
   end;
@@ -543,69 +746,38 @@ end;
 -- Read issue
 -- ----------------------------------------------------------------------------
 
-procedure IssueReads(l: Lane; var start: CycleStart);
-var
-  oldest : SlotCount;
-  row    : Context;
-  served : SlotCount;
+-- The macro read is issued even where the slots take the writer's word, and
+-- its data then arrives unused in the next cycle.
+procedure IssueReads(l: Lane; var reads: ReadIssue; var written: RowsWritten;
+                     var hit: SlotLaneFlags);
 begin
-  -- map read port, oldest slot first
-  oldest := SLOTS;
-  for j: SlotIndex do
-    if oldest = SLOTS & j < used & !slot[j].lane[l].decoded
-       & slot[j].lane[l].map = MAP_WAIT then
-      oldest := j;
-    end;
-  end;
-  if oldest < SLOTS then
-    assert !start.writing[l] "map read in a write cycle";
-    for j: SlotIndex do
-      cover "map read held by an older slot"
-        j < used & j > oldest & !slot[j].lane[l].decoded & slot[j].lane[l].map = MAP_WAIT;
-    end;
-    slot[oldest].lane[l].map := MAP_READ;
-    lane[l].map_busy := true;
-    lane[l].map_row  := slot[oldest].lane[l].pattern.row;
-    lane[l].map_data := lane[l].table.map[lane[l].map_row];
+  if reads.map_slot < SLOTS then
+    slot[reads.map_slot].lane[l].map := MAP_READ;
+    lane[l].map_busy    := true;
+    lane[l].map_row     := reads.map_row;
+    lane[l].map_data    := ReadMap(l, reads.map_row, written);
+    lane[l].map_patched := reads.patched;
   end;
 
-  -- probability read port, oldest request first
-  -- The read serves every slot that waits for its row in this cycle. A slot
-  -- that starts to wait in the next cycle issues a read of its own.
-  oldest := SLOTS;
-  for j: SlotIndex do
-    if oldest = SLOTS & j < used & !slot[j].lane[l].decoded
-       & (slot[j].lane[l].prob = PROB_WAIT & start.mapped[j][l]
-          | slot[j].lane[l].prob = PROB_STALE) then
-      oldest := j;
-    end;
-  end;
-  if oldest < SLOTS then
-    assert !start.writing[l] "probability read in a write cycle";
-    row := slot[oldest].lane[l].entry.context;
-    served := 0;
+  if reads.prob then
     for j: SlotIndex do
-      if j < used & !slot[j].lane[l].decoded then
-        if slot[j].lane[l].prob = PROB_WAIT & start.mapped[j][l]
-           & slot[j].lane[l].entry.context = row then
+      if reads.served[j] then
+        if hit[j][l] then
+          slot[j].lane[l].prob := PROB_STALE;
+        elsif reads.copy then
+          slot[j].lane[l].prob := PROB_VALID;
+          slot[j].lane[l].row  := reads.prob_row;
+          slot[j].lane[l].word := reads.copy_word;
+        elsif slot[j].lane[l].prob = PROB_WAIT then
           slot[j].lane[l].prob := PROB_FIRST;
-          served := served + 1;
-        elsif slot[j].lane[l].prob = PROB_STALE & slot[j].lane[l].entry.context = row then
+        else
           slot[j].lane[l].prob := PROB_REPEAT;
-          served := served + 1;
         end;
       end;
     end;
-    cover "one read serves two slots" served > 1;
-    for j: SlotIndex do
-      cover "probability read held by an older request"
-        j < used & !slot[j].lane[l].decoded
-        & (slot[j].lane[l].prob = PROB_WAIT & start.mapped[j][l]
-           | slot[j].lane[l].prob = PROB_STALE);
-    end;
     lane[l].prob_busy := true;
-    lane[l].prob_row  := row;
-    lane[l].prob_data := lane[l].table.prob[row];
+    lane[l].prob_row  := reads.prob_row;
+    lane[l].prob_data := ReadProb(l, reads.prob_row, written);
   end;
 end;
 
@@ -617,6 +789,8 @@ procedure Cycle(issue: boolean; bits: boolean; bin: Bit);
 var
   start    : CycleStart;
   hit      : SlotLaneFlags;
+  reads    : array[Lane] of ReadIssue;
+  written  : array[Lane] of RowsWritten;
   decoder  : SlotCount;
   binned   : array[Lane] of boolean;
   fresh    : array[Lane] of LaneWrite;
@@ -626,18 +800,24 @@ begin
   undefine start;
   for l: Lane do
     start.writing[l]   := lane[l].writing;
+    start.held[l]      := lane[l].held;
     start.staged[l]    := lane[l].staged;
     start.map_busy[l]  := lane[l].map_busy;
     start.prob_busy[l] := lane[l].prob_busy;
     binned[l]          := false;
+    for r: MapRow do
+      written[l].map[r] := false;
+    end;
+    for c: Context do
+      written[l].prob[c] := false;
+    end;
     for j: SlotIndex do
       hit[j][l] := false;
-      start.mapped[j][l] := false;
       if j < used & !slot[j].lane[l].decoded then
-        start.mapped[j][l] := slot[j].lane[l].map = MAP_DONE;
-        start.prob[j][l]   := slot[j].lane[l].prob;
+        start.prob[j][l] := slot[j].lane[l].prob;
       end;
     end;
+    ChooseReads(l, reads[l]);
   end;
   start.free := used > 0 & slot[0].started & slot[0].step = BINS;
 
@@ -670,13 +850,16 @@ begin
     slot[decoder].step := slot[decoder].step + 1;
   end;
 
-  -- staging, then this cycle's write and its forwarding
+  -- staging, then this cycle's writes and their forwarding
   for l: Lane do
     StageWord(l, start);
   end;
   for l: Lane do
+    if start.held[l] then
+      WriteHeld(l, written[l]);
+    end;
     if start.writing[l] then
-      WriteLane(l, hit);
+      WriteLane(l, start, reads[l], written[l], hit);
     end;
   end;
 
@@ -692,16 +875,9 @@ begin
     end;
   end;
 
-  -- reads, never in a cycle in which the lane writes
+  -- reads chosen at the start of the cycle
   for l: Lane do
-    if !start.writing[l] then
-      IssueReads(l, start);
-    else
-      for j: SlotIndex do
-        cover "map read held by a lane write"
-          j < used & !slot[j].lane[l].decoded & slot[j].lane[l].map = MAP_WAIT;
-      end;
-    end;
+    IssueReads(l, reads[l], written[l], hit);
   end;
 
   -- slot free at the end of the node's last write cycle
@@ -791,12 +967,16 @@ end;
 -- Tables against the sequential model
 -- ----------------------------------------------------------------------------
 
--- A write still pending from the last bin is applied to a copy first.
+-- A held write and a write still pending from the last bin are applied to a
+-- copy first.
 function TablesMatch(l: Lane): boolean;
 var
   tables : Tables;
 begin
   tables := lane[l].table;
+  if lane[l].held then
+    tables.map[lane[l].held_at.row][lane[l].held_at.way] := lane[l].held_entry;
+  end;
   if lane[l].writing then
     tables.map[lane[l].write.pattern.row][lane[l].write.pattern.way] := lane[l].write.entry;
     tables.prob[lane[l].write.row][lane[l].write.way] := lane[l].write.prob;
@@ -807,6 +987,39 @@ end;
 invariant "tables match the sequential model"
   forall l: Lane do
     TablesMatch(l)
+  end;
+
+invariant "no write held at slice end"
+  SliceDone() -> forall l: Lane do !lane[l].held end;
+
+-- ----------------------------------------------------------------------------
+-- Poison from a read of a row written in its cycle
+-- ----------------------------------------------------------------------------
+
+function LaneClean(l: Lane): boolean;
+begin
+  if lane[l].staged & PoisonWord(lane[l].staged_word) then
+    return false;
+  end;
+  if lane[l].writing & PoisonWord(lane[l].write.word) then
+    return false;
+  end;
+  for j: SlotIndex do
+    if j < used & !slot[j].lane[l].decoded then
+      if slot[j].lane[l].map = MAP_DONE & PoisonEntry(slot[j].lane[l].entry) then
+        return false;
+      end;
+      if slot[j].lane[l].prob = PROB_VALID & PoisonWord(slot[j].lane[l].word) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "no poison in a slot, the staged word or the writer's word"
+  forall l: Lane do
+    LaneClean(l)
   end;
 
 -- ----------------------------------------------------------------------------
