@@ -218,13 +218,22 @@ Reset           Effect
 ``rst_n``       clears the atlas, the window, the decoder, the output queue,
                 the slice state and the counters. Any slice under way is
                 abandoned. ``node_ready``, ``bs_tready`` and ``occ_valid`` are
-                low. Table contents are kept. A table initialization under
-                way stops.
+                low. Table contents are kept, and a map write held in a
+                lane's write buffer (section 9.3) is written in the first
+                cycle in reset. A table initialization under way stops.
 ``axil_rst_n``  clears the AXI register file and drops any pending AXI
                 response. ``axil_awready``, ``axil_wready``,
                 ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low.
                 A slice under way continues.
 =============== ===============================================================
+
+The lanes issue no map or probability read for a node while the core reset
+register is set. A lane can still write in the first cycle in reset, for
+the bin decoded in the cycle before, but no read meets that write, so no
+map write is held into the reset. A map write held from the last cycle
+before the reset is written in the first cycle in reset, because the
+buffer's valid register is cleared only at the end of that cycle. A core
+reset therefore keeps the update of every bin decoded before it.
 
 3.5 Macro clock gates
 ---------------------
@@ -238,7 +247,7 @@ The macros' own enables (``ce_in``, ``ren_in``, ``wen_in``) keep their
 function, so an open gate changes nothing and a closed gate saves the pin's
 clock energy only.
 
-Each gate enable is a register output or an OR of at most three register
+Each gate enable is a register output or an OR of at most four register
 outputs. It is a superset of the port's access in the cycle that the edge
 ends: in every cycle in which a macro port is enabled, its gate is open,
 during reset too. A gate can be open in cycles without an access. The
@@ -257,8 +266,9 @@ map ``rclk``           ``map_pending | pat_valid | table_busy``, where
 probability ``rclk``   ``prob_pending | table_busy``, where ``prob_pending`` is
                        loaded with "a probability request waits after this cycle
                        (unserved, a map result arriving, or a write of lane i)"
-map and probability    ``lane_write[i] | init_busy | table_busy``
-``wclk``
+``wclk``, both tables  ``lane_write[i] | held_write[i] | init_busy |
+                       table_busy``, where ``held_write[i]`` marks a held map
+                       write (section 9.3)
 ====================== =============================================================
 
 No register of the engine's own logic is behind a clock gate other than the
@@ -671,8 +681,8 @@ The lookahead window has ``LOOKAHEAD`` slots, one for each node in flight.
 The walker may issue a node only when a slot is free and the output queue
 has an entry that no node in flight has reserved. The slot is taken in the
 cycle in which the walker issues the node and freed at the end of the
-cycle of the node's last table write. For each lane a slot holds the
-pattern, the map entry and the 64-bit probability word.
+node's lane 7 write cycle. For each lane a slot holds the pattern, the map
+entry and the 64-bit probability word.
 
 9.2 Timing of one node
 ----------------------
@@ -681,26 +691,28 @@ Cycles are counted from the walker's issue of node N in cycle I. The atlas
 registers the neighbourhood at the end of cycle I+3 and the pattern former
 registers the patterns at the end of I+4, so the window has them in cycle
 P = I+5. The first bin of N is decoded in cycle B, bin i in cycle B+i, and
-lane i writes in cycle B+i+1. A read issued in cycle t returns its data in
-cycle t+1.
+lane i writes in cycle B+i+1, the lane's write cycle. A read issued in cycle
+t returns its data in cycle t+1. The read ports of a lane issue in its
+write cycles as in any other cycle.
 
 For each lane i, the window performs the steps below.
 
 1. Map read of row ``pattern[8:2]``, in the first cycle at or after P in
-   which lane i does not write and no older slot claims the lane's map read
-   port. The entry is selected in the cycle of the data.
+   which no older slot claims the lane's map read port and the lane's write
+   buffer holds no map write (section 9.3). The entry is selected in the
+   cycle of the data.
 2. Probability read of row c, in the first cycle at least two cycles after
-   the map read in which lane i does not write and no older request claims
-   the lane's probability read port. One read result serves every slot that
-   waits for the same row.
+   the map read in which no older request claims the lane's probability read
+   port. One read result serves every slot that waits for the same row.
 3. Staging: the lane's staged word takes N's word at the end of the first
    cycle at or after B(N-1)+i+1 in which N's word is available, including
    the cycle in which its read data arrives.
 
 B is the first cycle, at or after B(N-1)+8, by whose start all eight first
 probability reads of N have returned, and in which the bit window condition
-of section 8.4 holds. The decoder uses the staged word of lane i in cycle
-B+i.
+of section 8.4 holds. A first read served from the writer's word in a write
+cycle w (section 9.3) counts as returned from w+1. The decoder uses the
+staged word of lane i in cycle B+i.
 
 The table below gives the cycles of a node that finds the engine idle,
 counted from its handshake on the node port in cycle 0.
@@ -730,37 +742,200 @@ engine idle, and the slot life from I to the last write is 18 cycles.
 Every decoded bin updates its probability and map entry before any later bin
 reads them. The window keeps this order with three rules, applied in lane i
 in every cycle w in which lane i writes. A copy means a younger slot's
-entry or word, the staged word, or read data that arrives in cycle w.
+entry or word, the staged word, or a read in flight. A read in flight is
+read data that arrives in cycle w, or a read that lane i issues in cycle w.
 
 1. A copy of the written map row takes the written 16-bit entry.
 2. A copy of the written probability row takes the written 16-bit
    probability.
 3. If the write changed the pattern's reduced context, every younger slot
-   with that pattern in lane i whose probability read has been issued reads
-   its word again, from the new row. The read is issued like a first read,
-   and its data also replaces the staged word if that belongs to the slot.
+   with that pattern in lane i whose probability read has been issued, in
+   cycle w included, reads its word again, from the new row. The read is
+   issued like a first read, from cycle w+1 on, and its data also replaces
+   the staged word if that belongs to the slot.
 
 A slot whose probability read has not been issued takes the new context by
 rule 1 and reads the new row. A lane's next bin comes at least seven cycles
 after its write, so a repeated read fits in the gap and the bin sequence
 never waits for it.
 
-Each lane reads only in cycles in which it does not write. The register
-file models return X for a read of a row written in the same cycle, so any
-reliance on that case shows in simulation.
+The register file models return X for the whole word on a read of a row
+that is written in the same cycle. The window never uses the data of such a
+read. A read that lane i issues in its write cycle w has the outcome listed
+below.
+
+=========== ========================== ========================================
+Port        Row and entry read         Outcome
+=========== ========================== ========================================
+probability another row                as in any other cycle
+probability the written row            every slot that the read serves takes
+                                       the writer's word with the write applied
+map         another row                as in any other cycle, and the map write
+                                       is held
+map         the written row, another   the slot's entry is taken from the read
+            entry                      data, and the map write is held
+map         the written row and entry  the slot's entry takes the written
+                                       entry by rule 1 in cycle w, the read
+                                       data is not loaded, and the map write is
+                                       held
+=========== ========================== ========================================
+
+The writer's word is its staged word, which rule 2 keeps equal to the whole
+row, so with the write applied it is the row as the table holds it after
+cycle w. The slots served take it at the end of w and hold their word from
+w+1, with no read in flight, so the macro's data of w+1 is not used. The
+match compares each slot's entry register with the writer's staged entry
+register and drives only the slots' word registers. The macro read is still
+issued, because its enable carries no compare. When rule 3 applies to a
+slot served in w, the slot waits again, and its repeated read from w+1
+replaces the copied word.
+
+A map row holds four entries and a slot holds only its own, so a read of
+the written row for another entry needs the row from the macro. Whenever
+the map port issues a read in cycle w, the lane's map write of w is
+therefore held in a one-entry write buffer (row, entry index and 16-bit
+entry) and written, unconditionally, in cycle w+1. The map port issues no
+read in w+1, so a waiting request or the patterns that arrive in w+1 wait
+one cycle. The probability write is never held. A read of the written row
+and another entry thus returns the row before the write, whose other
+entries are current.
+
+Holding the write only for a read of the written row and another entry
+would be enough, but the decision would then need a compare of the read row
+with the written row on the path into the map macro's write enable and
+address pins. A waiting
+request's row is held in a register, but the patterns that arrive in cycle
+w come from the pattern former's register in that cycle, so their row is
+not known a cycle ahead and no registered compare can cover them. The hold
+and the blocked read therefore depend on registers alone (the lane's write
+flag, the map request flags, the pattern valid flag and the buffer's valid
+flag), and no compare lies on a path into a macro pin. The rule 1 match of
+a read issued in w compares the slot's or the arriving pattern with the
+writer's staged pattern and drives only the slot's entry register.
+
+In the engine a map read never waits. A read is issued in the cycle in
+which its patterns arrive unless a held write blocks it, a write is held
+only in a cycle in which patterns arrive, and the walker issues at most one
+node every second cycle, so no patterns arrive in the cycle after a held
+write. The wait is part of the window's rules all the same, and the model
+check of section 9.7 reaches it.
+
+Until it is written, the buffer counts as a copy for rules 1 and 3, but no
+lane write can meet it, because the lane's next write comes at least eight
+cycles later. A held write belongs to the buffer, not to the slot, so the
+slot is freed at the end of its lane 7 write cycle even when that map write
+is held. The write port's clock gate includes the held write
+(section 3.5), and a write held at a core reset is written in the reset's
+first cycle (section 3.4).
+
+Each lane checks in simulation, for each of its two tables, that no data of
+a read that met a write of its row in the same cycle is used
+(``read_write_check``). The write can be a lane write, a held write, an
+initialization write or a table access. In the cycle in which the read data
+arrives, the check fails if the data is loaded into a slot's entry, taken
+as probability data in flight, which feeds the slots, the staged word and
+the decoder, or captured by a table read.
 
 9.4 Throughput
 --------------
 
-A slot lives 18 cycles from issue to last write and a node takes eight
-cycles of bins. With ``LOOKAHEAD`` = 2, two nodes share 18 cycles, so a node
-takes at least nine cycles. In that case a node's first reads also meet the
-previous node's writes in lanes 4 and 6 and wait one cycle there, so every
-second node takes ten cycles and the average is 9.5. With three or more slots a node takes eight cycles, and
-the bins of consecutive nodes follow without a gap. In that steady state the
-map and probability reads of node N+1 fall between the writes of node N in
-lanes 3 to 7, so forwarding over one node is the common case, and forwarding
-over two nodes occurs in lane 7.
+A slot lives 18 cycles, from its issue in cycle I to its last write in
+B+8, and a node takes eight cycles of bins. With ``LOOKAHEAD`` = 2, two nodes
+share 18 cycles, so a node takes nine cycles. The walker issues N+1 in the
+cycle after the slot of N-1 is freed, B(N-1)+9, and B(N+1) = I(N+1)+9 =
+B(N-1)+18. Consecutive first bins are then nine cycles apart, or in
+stretches alternately eight and ten, and each pair of nodes takes 18 cycles
+either way. No read waits for a write, so no further cycle is lost in the
+lanes. With three or more slots a node takes eight cycles, and the bins of
+consecutive nodes follow without a gap. Where the walker then issues each
+node as soon as a slot is free, as on the workload, B = I + 8 x
+``LOOKAHEAD`` - 9 (15 at three slots).
+
+In steady state every map read of a node is issued at P and every first
+probability read at P+2, and two of them fall in a write cycle of their
+lane. At ``LOOKAHEAD`` = 2 the map read of lane 4 and the probability read of
+lane 6 meet the writes of the previous node. At three slots and more the
+map read of lane 5 and the probability read of lane 7 meet the writes of
+the node ``LOOKAHEAD`` - 1 older. The map write that meets the map read is
+held and written at P+1, when the lane's map port has nothing to read. A
+repeated read of rule 3 is issued in the cycle after the write that causes
+it. At three slots and more a first probability read is issued a cycle
+late where the port serves an older node's repeated read at P+2, which does
+not move B.
+
+The table below gives the cycles of two consecutive nodes N and N+1 at
+``LOOKAHEAD`` = 2 and the writes of N-1 that the reads of N meet. The cycles
+were read from the RTL in the bench's workload run at ``LOOKAHEAD`` = 2
+(nodes 1701 and 1702 in decode order), and are counted from the issue of N.
+N and N+1 are issued in cycles 0 and 9, their patterns arrive in cycles 5
+and 14 (P), and their first bins are decoded in cycles 9 and 18 (B). The
+map write differs from the probability write only where it is held.
+
+===== ================= ====== ====== ====== ====== ====== ====== ====== ======
+Node  Step              Lane 0 Lane 1 Lane 2 Lane 3 Lane 4 Lane 5 Lane 6 Lane 7
+===== ================= ====== ====== ====== ====== ====== ====== ====== ======
+N-1   probability write 1      2      3      4      5      6      7      8
+N-1   map write         1      2      3      4      6      6      7      8
+N     map read          5      5      5      5      5      5      5      5
+N     probability read  7      7      7      7      7      7      7      7
+N     staged            8      8      8      8      8      8      8      8
+N     bin               9      10     11     12     13     14     15     16
+N     probability write 10     11     12     13     14     15     16     17
+N     map write         10     11     12     13     15     15     16     17
+N+1   map read          14     14     14     14     14     14     14     14
+N+1   probability read  16     16     16     16     16     16     16     16
+N+1   staged            17     17     17     17     17     17     17     17
+N+1   bin               18     19     20     21     22     23     24     25
+N+1   probability write 19     20     21     22     23     24     25     26
+N+1   map write         19     20     21     22     24     24     25     26
+===== ================= ====== ====== ====== ====== ====== ====== ====== ======
+
+In lane 4 the map read of N in cycle 5 holds the map write of N-1 to cycle
+6, and the map read of N+1 in cycle 14 holds that of N to cycle 15. A map
+read would wait in cycles 6 and 15, but none is due then. The probability
+reads of lane 6 in cycles 7 and 16 fall in the lane 6 writes of N-1 and N.
+The writes of N in lanes 0 to 3 reach the table before the reads of N+1,
+and those in lanes 4 to 7 meet, in turn, the map read, the map data in
+flight, the probability read, and the probability data in flight and the
+staged words of N+1. No write of N-1 is left when N+1 is issued.
+
+The table below gives the same cycles at ``LOOKAHEAD`` = 3, with the writes
+of N-2 and N-1. They were read from the RTL in the bench's workload run at
+``LOOKAHEAD`` = 3 (nodes 1731 and 1732 in decode order), and are counted
+from the issue of N. N and N+1 are issued in cycles 0 and 8, their patterns
+arrive in cycles 5 and 13 (P), and their first bins are decoded in cycles
+15 and 23 (B).
+
+===== ================= ====== ====== ====== ====== ====== ====== ====== ======
+Node  Step              Lane 0 Lane 1 Lane 2 Lane 3 Lane 4 Lane 5 Lane 6 Lane 7
+===== ================= ====== ====== ====== ====== ====== ====== ====== ======
+N-2   probability write 0      1      2      3      4      5      6      7
+N-2   map write         0      1      2      3      4      6      6      7
+N-1   probability write 8      9      10     11     12     13     14     15
+N-1   map write         8      9      10     11     12     14     14     15
+N     map read          5      5      5      5      5      5      5      5
+N     probability read  7      7      7      7      7      7      7      7
+N     staged            8      9      10     11     12     13     14     15
+N     bin               15     16     17     18     19     20     21     22
+N     probability write 16     17     18     19     20     21     22     23
+N     map write         16     17     18     19     20     22     22     23
+N+1   map read          13     13     13     13     13     13     13     13
+N+1   probability read  15     15     15     15     15     15     15     15
+N+1   staged            16     17     18     19     20     21     22     23
+N+1   bin               23     24     25     26     27     28     29     30
+N+1   probability write 24     25     26     27     28     29     30     31
+N+1   map write         24     25     26     27     28     30     30     31
+===== ================= ====== ====== ====== ====== ====== ====== ====== ======
+
+In lane 5 the map reads of N and N+1 in cycles 5 and 13 hold the map
+writes of N-2 and N-1 to cycles 6 and 14, and the map write of N is held
+to cycle 22 by the map read of N+2. The probability reads of lane 7 in
+cycles 7 and 15 fall in the lane 7 writes of N-2 and N-1. Forwarding over
+``LOOKAHEAD`` - 1 nodes therefore reaches the reads of lanes 5 to 7 (the map
+read, the map data in flight and the probability read). The writes of N
+come after every read of N+1 and reach its slot copies, and the staged
+word of N+1 in lane i is taken in the lane i write cycle of N, so
+forwarding over one node reaches every lane.
 
 9.5 Output queue
 ----------------
@@ -779,30 +954,52 @@ register (45 bits), the pointers and the two counts.
 9.6 Sizing
 ----------
 
-``LOOKAHEAD`` is a parameter of ``ocd_engine`` from 3 to 6. Two is accepted
-by the RTL but costs one and a half cycles per node. The value is chosen from
-the cell count of trial synthesis, nearest 50,000 cells. With the atlas word
-queue in, flat synthesis gives 48,103 cells at ``LOOKAHEAD`` = 3 and 54,071
-at 4 (run synth_lookahead_2), so the engine is built with 3 slots. The
-one-node list of section 6.5 adds 401 cells and 208 flip-flops, 51,243
-cells at ``LOOKAHEAD`` = 3 against 50,842 for the same flow without it,
-macros included (run synth_single_list). At ``LOOKAHEAD`` = 2 the same RTL
-gives 48,685 cells, so 3 stays nearest 50,000, by 72 cells (run
-synth_lookahead_3).
+``LOOKAHEAD`` is a parameter of ``ocd_engine`` from 2 to 6. At 2 a node
+takes nine cycles (section 9.4), so the bound of eight cycles per node in
+section 10 needs 3 or more, and the engine is built with the value from 3
+to 6 whose flat synthesis comes nearest 50,000 cells. The engine is built
+with 3. The one-node list of section 6.5 adds 401 cells and 208 flip-flops
+at ``LOOKAHEAD`` = 3 (run synth_single_list).
+
+Every value from 2 to 6 builds, and the bench runs pass at each value, the
+workload run with the value given as ``+lookahead``. The exception is the
+small_large run at 5 and 6, because it checks an output queue of four
+entries and the queue then has five or six (section 9.5).
+
+Flat synthesis of the RTL with the write buffers of section 9.3 gives the
+counts below (run synth_lookahead_4). They are Yosys's counts and include
+the 24 macros.
+
+=========== ========== ============
+LOOKAHEAD   Cells      Area (um2)
+=========== ========== ============
+2           46,704     12,753.3
+3           54,307     13,537.0
+4           58,856     14,209.3
+5           65,164     14,879.6
+6           73,178     15,712.3
+=========== ========== ============
 
 9.7 Model check
 ---------------
 
 The decode pipeline of sections 9.1 to 9.3 is checked cycle by cycle with an
 explicit-state model (``murphi/window.m``), run by ``make model`` with
-Rumur. The model holds the slots in age order, the front end from issue to
-P, the map and probability tables of each lane as arrays, one read port per
-table that serves the oldest request, read data that arrives in the cycle
+Rumur, once with two slots and once with three. The model holds the slots in
+age order, the front end from issue to P, the map and probability tables of
+each lane as arrays, one read port per table that serves the oldest request
+in every cycle, write cycles included, read data that arrives in the cycle
 after the read, the staged words, the lane writes one cycle after each bin,
-and rules 1 to 3 on slot copies, read data and staged words. The walker's
-issue, the patterns at P, the bin values and the bit window condition are
-free choices in every cycle, so every timing of issue and of B is explored.
-A sequential model beside the pipeline applies each bin's update at once, in
+and each lane's one-entry map write buffer. Rules 1 to 3 act on slot copies,
+read data, reads issued in the write cycle and staged words. A probability
+read of the written row serves its slots from the writer's word, and a map
+read in a write cycle holds the map write to the next cycle, in which the
+map port issues no read. A table read of a row that is written in the same
+cycle returns a poison value outside the legal range of a probability or an
+adaptation state, as the register file models return X. The walker's issue,
+the patterns at P, the bin values and the bit window condition are free
+choices in every cycle, so every timing of issue and of B is explored. A
+sequential model beside the pipeline applies each bin's update at once, in
 decode order.
 
 The model is reduced to the sizes below.
@@ -810,7 +1007,7 @@ The model is reduced to the sizes below.
 =================================== ============ ==============================
 Item                                Engine       Model
 =================================== ============ ==============================
-slots (``LOOKAHEAD``)               3 to 6       3
+slots (``LOOKAHEAD``)               2 to 6       2 and 3, one run each
 bin cycles per node                 8            4
 lanes with tables                   8            2, at bin positions 1 and 3
 lane write to next bin in the lane  7            3
@@ -841,28 +1038,40 @@ model. A slice starts from the initialization values of section 8.3, in which
 both map rows have reduced context 0 because they share ``pattern[8:3]``.
 
 The model checks that every bin sees the map entry and probability of the
-sequential model from a staged word of the entry's row, that the tables equal
-the sequential model once the pending write is applied, that nodes begin and
-lanes decode and write in node order, that no lane reads in its write cycle,
-and that no repeated read is outstanding at the slot's bin. A state in which
-no choice changes the state is reported as a deadlock. Within a slice every
-change of state is progress, so the only loop in the state graph passes
-through the end of a slice, and the pipeline therefore always drains. A
-separate run with the checker's liveness property, that an empty pipeline can
-be reached from every state, passed with a one-value adaptation state, which
-changes no control decision (3,110,512 states in 190 s). That run is not part
-of ``make model``. Sixteen cover points, one for each forwarding case, port
-conflict and full-slot condition, must each be reached, or the run fails.
+sequential model from a staged word of the entry's row, that the tables
+equal the sequential model once the pending lane write and the held write
+are applied, that nodes begin and lanes decode and write in node order, and
+that no repeated read is outstanding at the slot's bin. It also checks that
+no poison value reaches a slot's entry or word, the staged word, the
+writer's word or a bin, that the writer's word equals its table row after
+the write, that a held write never meets a later write of its lane, and that
+no write is held at the end of a slice. A state in which no choice changes
+the state is reported as a deadlock. Within a slice every change of state is
+progress, so the only loop in the state graph passes through the end of a
+slice, and the pipeline therefore always drains. Twenty-two cover points,
+one for each forwarding case, port conflict, read in a write cycle and
+full-slot condition, must each be reached, or the run fails. The run with
+two slots leaves out the four that need three: a map read held by a held
+write, a probability read held by an older request, one read serving two
+slots, and rule 2 on a slot word two nodes younger.
 
-The result of ``make model`` is given below. The run fails if it takes more
-than 300 s.
+Separate runs with the checker's liveness property, that a pipeline with
+no write pending or held can be reached from every state, passed with two
+slots (3,350,450 states in 104 s) and with three (8,395,311 states in
+436 s). They are not part of ``make model``, and the run with three slots
+exceeds its time limit.
 
-============== ============= ============================ ======================
-States         Rules fired   Time                         Result
-============== ============= ============================ ======================
-9,290,271      15,405,012    about 140 s on two threads   no error, all cover
-                                                          points reached
-============== ============= ============================ ======================
+The results of ``make model`` are given below. Each run fails if it takes
+more than 300 s.
+
+===== ============ ============ ==================== ====================
+Slots States       Rules fired  Time                 Result
+===== ============ ============ ==================== ====================
+2     3,350,450    5,228,567    25 s on four threads no error, 18 cover
+                                                     points reached
+3     8,395,311    14,590,746   78 s on four threads no error, 22 cover
+                                                     points reached
+===== ============ ============ ==================== ====================
 
 Sections 9.1 to 9.3 leave the points below open. The rules that close them
 are part of this specification.
@@ -876,7 +1085,8 @@ are part of this specification.
    in which the read is issued, first and repeated reads alike, and each of
    these slots has then issued its read. A slot that starts to wait in a
    later cycle issues a read of its own.
-5. Read data that arrives in cycle t counts toward B from cycle t+1. A first
+5. Read data that arrives in cycle t counts toward B from cycle t+1, and a
+   word taken from the writer's word in a write cycle w from w+1. A first
    read whose data rule 3 discards counts as returned, and B never waits for
    a repeated read.
 6. Rule 3 also applies to a slot whose read is in flight, whose data is then
@@ -924,17 +1134,19 @@ Case  Rule               Sequence
 
 A separate run with four slots and four nodes reached forwarding over three
 nodes and found no error (14,265,008 states in 264 s). It cannot reach a
-walker held by full slots, and is not part of ``make model``.
+walker held by full slots. Like the liveness run, it was made on the model
+of release 1.2 and is not part of ``make model``.
 
-The model leaves out ``LOOKAHEAD`` of 2 and above 4, and with it forwarding
-over four or more nodes. It leaves out the eight-bin schedule and its
-seven-cycle gap, lanes at the other bin positions, bit(i-4), slices of more
-than four nodes, and tables written through the AXI port before a slice. The
-arithmetic decoder, the bit window, the output queue and its credits, the
-atlas and the pattern former appear only as the free choices above. Table
-access, initialization and resets are not modeled. The decoder reads the
-staged word in the cycle of the bin, so a selection of the probability ahead
-of that cycle is checked only in simulation.
+The model leaves out ``LOOKAHEAD`` above 3, and with it forwarding over
+three or more nodes with reads in write cycles. It leaves out the eight-bin
+schedule and its seven-cycle gap, lanes at the other bin positions,
+bit(i-4), slices of more than four nodes, and tables written through the AXI
+port before a slice. The arithmetic decoder, the bit window, the output
+queue and its credits, the atlas and the pattern former appear only as the
+free choices above. Table access, initialization and resets are not modeled,
+so the reset rule of section 3.4 is checked in simulation only. The decoder
+reads the staged word in the cycle of the bin, so a selection of the
+probability ahead of that cycle is checked only in simulation.
 
 10. Latency and Throughput
 ==========================
@@ -946,7 +1158,7 @@ Figure                                      Bound
 =========================================== ============
 latency from handshake or cube close        18 cycles
 cycles per node, sustained, LOOKAHEAD >= 3  8
-cycles per node, LOOKAHEAD = 2              9.5
+cycles per node, LOOKAHEAD = 2              9
 =========================================== ============
 
 A slice that starts at the root passes through depths with fewer nodes than
@@ -1020,6 +1232,27 @@ The bench run ``workload`` measures 8.000 cycles per node and a latency of
 18 cycles with the list (``make test`` and ``make sim-lookahead``), against
 8.0179 without it (run signoff_4).
 
+At ``LOOKAHEAD`` = 2 the same run measures 9.000853 cycles per node and a
+latency of 18 cycles with the reads in write cycles of section 9.3. No read
+port or write buffer adds a cycle. The three cycles above nine fall before
+node 1592 in decode order, for which the walker held its issue for three
+cycles with a slot free while the node port offered nodes. At two slots no
+later node can make up a late issue, since a node spends nine cycles from
+issue to its first bin and nine more until its slot is freed, so the bound
+of nine cycles is missed by those three. At three slots the window absorbs
+the delay. ``make lookahead-sweep`` counts the cycles above the bound by
+cause, as listed below.
+
+============== ==========================
+Cause          Cycles above nine per node
+============== ==========================
+read port      0
+write buffer   0
+bit window     0
+walker         3
+idle input     0
+============== ==========================
+
 11. Units
 =========
 
@@ -1049,6 +1282,10 @@ Module                  Function
 ``atlas_bank_ram``      wrapper of ``fakeram7_256x32``
 ``context_map_ram``     wrapper of ``fakeregfile_128x64``
 ``prob_state_ram``      wrapper of ``fakeregfile_64x64``
+``macro_gate_check``    simulation check that a macro access finds its clock
+                        gate open (section 3.5)
+``read_write_check``    simulation check that no read data of a row written
+                        in the read's cycle is used (section 9.3)
 ======================= =========================================================
 
 11.2 Signals between units
