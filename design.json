@@ -4,6 +4,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/macro_gate_check.sv",
+    "rtl/read_write_check.sv",
     "rtl/clock_divider.sv",
     "rtl/atlas_bank_ram.sv",
     "rtl/context_map_ram.sv",

@@ -22,8 +22,10 @@ module bin_lane (
   input  logic [5:0]  prob_read_row,
   output logic [63:0] prob_read_data,
 
-  // Write-back of the lane's bin
+  // Write-back of the lane's bin, its map write held for one cycle when
+  // map_write_back is low
   input  logic        write_back,
+  input  logic        map_write_back,
   input  logic        write_bin,
   input  logic [1:0]  write_field,
   input  logic [8:0]  write_pattern,
@@ -31,6 +33,12 @@ module bin_lane (
   input  logic [15:0] write_probability,
   output logic [15:0] updated_entry,
   output logic [15:0] updated_probability,
+
+  // Held map write
+  input  logic        held_write,
+  input  logic [6:0]  held_row,
+  input  logic [1:0]  held_field,
+  input  logic [15:0] held_entry,
 
   // Table initialization and access
   input  logic        table_map_write,
@@ -91,14 +99,20 @@ module bin_lane (
   logic [3:0]  map_write_fields;
   logic [63:0] map_write_mask;
 
-  assign map_write       = write_back | table_map_write;
-  assign map_write_row   = table_map_write ? table_row : write_pattern[8:2];
-  assign map_write_value = table_map_write ? table_map_data : updated_entry;
+  assign map_write = map_write_back | held_write | table_map_write;
 
   always_comb begin
     if (table_map_write) begin
+      map_write_row    = table_row;
+      map_write_value  = table_map_data;
       map_write_fields = table_fields;
+    end else if (held_write) begin
+      map_write_row    = held_row;
+      map_write_value  = held_entry;
+      map_write_fields = 4'b0001 << held_field;
     end else begin
+      map_write_row    = write_pattern[8:2];
+      map_write_value  = updated_entry;
       map_write_fields = 4'b0001 << write_pattern[1:0];
     end
   end

@@ -348,9 +348,20 @@ module lookahead_window #(
     logic [LOOKAHEAD-1:0] prob_issued;
     logic [LOOKAHEAD-1:0] prob_flight;
     logic [LOOKAHEAD-1:0] word_held;
+    logic [LOOKAHEAD-1:0] prob_served;
+    logic [LOOKAHEAD-1:0] prob_copy;
+    logic [LOOKAHEAD-1:0] map_early_patch;
+
+    // Held map write
+    logic                 map_hold;
+    logic                 held_write;
+    logic [6:0]           held_row;
+    logic [1:0]           held_field;
+    logic [15:0]          held_entry;
 
     // Reads in flight
     logic                 map_flight;
+    logic                 map_flight_patched;
     slot_index_t          map_flight_from;
     logic [5:0]           prob_flight_row;
     slot_index_t          prob_flight_from;
@@ -410,7 +421,8 @@ module lookahead_window #(
     // Rule 1 compares patterns, which is a row and entry match, since each
     // copy keeps only its own entry. Rule 2 compares probability rows.
     // Read data in flight left this lane's macros before the write, so it
-    // takes the same updates as the copies.
+    // takes the same updates as the copies. A read issued in the write
+    // cycle counts as one in flight for rules 1 and 3.
     logic [LOOKAHEAD-1:0] other;
     logic [LOOKAHEAD-1:0] pattern_match;
     logic [LOOKAHEAD-1:0] row_match;
@@ -427,7 +439,7 @@ module lookahead_window #(
         row_match[s]     = entry[s][15:10] == writer_entry[15:10];
         rule1_hit[s]     = writing & other[s] & entry_valid[s] & pattern_match[s];
         rule2_hit[s]     = writing & other[s] & word_held[s] & ~prob_flight[s] & row_match[s];
-        rule3_hit[s]     = writing & other[s] & context_changed & prob_issued[s] & pattern_match[s];
+        rule3_hit[s]     = writing & other[s] & context_changed & (prob_issued[s] | prob_served[s]) & pattern_match[s];
       end
     end
 
@@ -455,22 +467,36 @@ module lookahead_window #(
       end
     end
 
+    // Writer's word with the write applied
+    // A probability read of the row under write returns unknown data, so
+    // every slot that it serves takes this word instead, in the write cycle.
+    logic [63:0]          written_word;
+
+    always_comb begin
+      for (int f = 0; f < 4; f++) begin
+        written_word[16*f +: 16] = patch_fields[f] ? updated_probability : staged_word[16*f +: 16];
+      end
+    end
+
     always_comb begin
       for (int s = 0; s < LOOKAHEAD; s++) begin
         logic take;
+        logic copy;
         logic patch;
         logic arrive;
         logic entry_load;
         logic entry_patch;
         take        = ~core_reset & prob_flight[s];
+        copy        = ~core_reset & prob_copy[s];
         arrive      = ~core_reset & pat_valid & (arrive_slot == SLOT_WIDTH'(s));
-        entry_load  = ~core_reset & map_flight & (map_flight_from == SLOT_WIDTH'(s));
-        entry_patch = ~core_reset & ~entry_load & rule1_hit[s];
+        entry_load  = ~core_reset & map_flight & (map_flight_from == SLOT_WIDTH'(s)) & ~map_flight_patched;
+        entry_patch = ~core_reset & ~entry_load & (rule1_hit[s] | map_early_patch[s]);
         for (int f = 0; f < 4; f++) begin
-          patch = ~core_reset & rule2_hit[s] & patch_fields[f];
+          patch = ~core_reset & ~copy & rule2_hit[s] & patch_fields[f];
           forward_word[s][16*f +: 16] = ({16{take}} & flight_word[16*f +: 16])
+                                      | ({16{copy}} & written_word[16*f +: 16])
                                       | ({16{patch}} & updated_probability)
-                                      | ({16{~core_reset & ~take & ~patch}} & word[s][16*f +: 16]);
+                                      | ({16{~core_reset & ~take & ~copy & ~patch}} & word[s][16*f +: 16]);
         end
         forward_entry[s] = ({16{entry_load}} & flight_entry)
                          | ({16{entry_patch}} & updated_entry)
@@ -484,8 +510,9 @@ module lookahead_window #(
     // Read ports
     // ------------------------------------------------------------------------
 
-    // Each port serves its oldest request, and never in a write cycle. A map
-    // read can take the patterns in the cycle in which they arrive.
+    // Each port serves its oldest request, in write cycles too. A map read
+    // can take the patterns in the cycle in which they arrive. No read is
+    // issued while the core reset is set, so that no write is held into it.
     logic [LOOKAHEAD-1:0] map_grant;
     slot_index_t          map_grant_slot;
     logic                 map_issue;
@@ -496,11 +523,11 @@ module lookahead_window #(
     slot_index_t          prob_grant_slot;
     logic                 prob_issue;
     logic [5:0]           prob_row;
-    logic [LOOKAHEAD-1:0] prob_served;
     logic                 table_map_read;
     logic                 table_prob_read;
     logic                 lane_map_read;
     logic                 lane_prob_read;
+    logic                 map_blocked;
 
     always_comb begin
       map_grant_slot  = '0;
@@ -517,18 +544,60 @@ module lookahead_window #(
       end
     end
 
-    assign map_issue     = ~writing & (|map_wait);
-    assign map_bypass    = ~writing & ~(|map_wait) & pat_valid;
+    // The map port issues nothing in the cycle of a held write, which is
+    // written whatever the row of the read.
+    assign map_issue     = ~core_reset & ~held_write & (|map_wait);
+    assign map_bypass    = ~core_reset & ~held_write & ~(|map_wait) & pat_valid;
+    assign map_blocked   = held_write & ((|map_wait) | pat_valid);
     assign slot_map_read = map_issue | map_bypass;
-    assign slot_map_row  = map_issue ? pattern[map_grant_slot][8:2] : pat_patterns[9*i+2 +: 7];
+    assign slot_map_row  = (|map_wait) ? pattern[map_grant_slot][8:2] : pat_patterns[9*i+2 +: 7];
 
     // One read result serves every slot that waits for the same row.
-    assign prob_issue = ~writing & (|prob_wait);
+    assign prob_issue = ~core_reset & (|prob_wait);
     assign prob_row   = entry[prob_grant_slot][15:10];
 
     always_comb begin
       for (int s = 0; s < LOOKAHEAD; s++) begin
         prob_served[s] = prob_issue & prob_wait[s] & (entry[s][15:10] == prob_row);
+      end
+    end
+
+    // Reads in the write cycle
+    // A probability read of the written row serves its slots from the
+    // writer's word. A map read of the written pattern takes the written
+    // entry at once, and its data, which predates the held write, is not
+    // loaded. Every other entry of the row is still current in that data.
+    logic                 arrive_match;
+
+    assign arrive_match = pat_patterns[9*i +: 9] == writer_pattern;
+
+    always_comb begin
+      for (int s = 0; s < LOOKAHEAD; s++) begin
+        prob_copy[s]       = writing & prob_served[s] & row_match[s];
+        map_early_patch[s] = writing & ((map_issue & map_grant[s] & pattern_match[s])
+                                      | (map_bypass & (arrive_slot == SLOT_WIDTH'(s)) & arrive_match));
+      end
+    end
+
+    // Write buffer
+    // A map read in a write cycle may be of the written row, whose other
+    // entries no slot holds, so the map write then waits one cycle. The
+    // hold depends on registers alone, never on a row compare.
+    assign map_hold = writing & slot_map_read;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        held_write <= 1'b0;
+      end else begin
+        held_write <= map_hold;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (map_hold) begin
+        held_row   <= writer_pattern[8:2];
+        held_field <= writer_pattern[1:0];
+        held_entry <= updated_entry;
       end
     end
 
@@ -545,7 +614,8 @@ module lookahead_window #(
     // early enough for the gate's own setup. The pending flags are decided
     // one cycle ahead: map_pending is the map requests' next state, and
     // prob_pending covers every way a probability request can be left
-    // waiting in the next cycle (rule 3 only in a write cycle).
+    // waiting in the next cycle (rule 3 only in a write cycle). The write
+    // port's enable includes the held write.
     logic [LOOKAHEAD-1:0] map_wait_next;
     logic                 map_pending;
     logic                 prob_pending;
@@ -571,13 +641,13 @@ module lookahead_window #(
         prob_pending <= 1'b0;
       end else begin
         map_pending  <= |map_wait_next;
-        prob_pending <= (|(prob_wait & ~prob_served)) | map_flight | (writing & (|prob_issued));
+        prob_pending <= (|(prob_wait & ~prob_served)) | map_flight | (writing & (|(prob_issued | prob_served)));
       end
     end
 
     assign map_read_gate  = map_pending | pat_valid | table_busy;
     assign prob_read_gate = prob_pending | table_busy;
-    assign write_gate     = writing | init_busy | table_busy;
+    assign write_gate     = writing | held_write | init_busy | table_busy;
 
     bin_lane u_bin_lane (
       .clk                 (clk),
@@ -592,6 +662,11 @@ module lookahead_window #(
       .prob_read_row       (table_prob_read ? table_row_held[5:0] : prob_row),
       .prob_read_data      (lane_prob_data),
       .write_back          (writing),
+      .map_write_back      (writing & ~map_hold),
+      .held_write          (held_write),
+      .held_row            (held_row),
+      .held_field          (held_field),
+      .held_entry          (held_entry),
       .write_bin           (write_bin),
       .write_field         (lane_field),
       .write_pattern       (writer_pattern),
@@ -673,20 +748,22 @@ module lookahead_window #(
         prob_issued      <= '0;
         prob_flight      <= '0;
         word_held       <= '0;
-        map_flight       <= 1'b0;
-        map_flight_from  <= '0;
-        prob_flight_row  <= '0;
-        prob_flight_from <= '0;
-        staged_owner     <= '0;
-        staged_full      <= 1'b0;
+        map_flight         <= 1'b0;
+        map_flight_patched <= 1'b0;
+        map_flight_from    <= '0;
+        prob_flight_row    <= '0;
+        prob_flight_from   <= '0;
+        staged_owner       <= '0;
+        staged_full        <= 1'b0;
       end else begin
-        map_flight       <= slot_map_read;
-        map_flight_from  <= map_issue ? map_grant_slot : arrive_slot;
-        prob_flight      <= prob_served;
-        prob_flight_row  <= prob_row;
-        prob_flight_from <= prob_grant_slot;
-        staged_owner     <= stage_source;
-        staged_full      <= stage_take | (staged_full & ~writing);
+        map_flight         <= slot_map_read;
+        map_flight_patched <= |map_early_patch;
+        map_flight_from    <= map_issue ? map_grant_slot : arrive_slot;
+        prob_flight        <= prob_served & ~prob_copy;
+        prob_flight_row    <= prob_row;
+        prob_flight_from   <= prob_grant_slot;
+        staged_owner       <= stage_source;
+        staged_full        <= stage_take | (staged_full & ~writing);
 
         for (int s = 0; s < LOOKAHEAD; s++) begin
           // Patterns
@@ -710,7 +787,7 @@ module lookahead_window #(
             if (prob_served[s]) begin
               prob_issued[s] <= 1'b1;
             end
-            if (prob_flight[s]) begin
+            if (prob_flight[s] || prob_copy[s]) begin
               word_held[s] <= 1'b1;
             end
           end
@@ -751,10 +828,60 @@ module lookahead_window #(
     // Checks
     // ------------------------------------------------------------------------
 
+    // A read that meets a write of its row in the macro returns unknown
+    // data, which must reach no slot, staged word or decoder. The map data
+    // is used only through entry_load, and the probability data only
+    // through prob_flight.
+    logic       map_write_now;
+    logic [6:0] map_write_row_now;
+    logic       prob_write_now;
+    logic [5:0] prob_write_row_now;
+    logic [6:0] map_read_row_now;
+    logic [5:0] prob_read_row_now;
+    logic [LOOKAHEAD-1:0] map_data_loaded;
+
+    assign map_write_now      = (writing & ~map_hold) | held_write | init_busy
+                              | (table_write_now & ~table_select_held & (table_lane_held == 3'(i)));
+    assign map_write_row_now  = (init_busy | table_write_now) ? table_lane_row
+                              : (held_write ? held_row : writer_pattern[8:2]);
+    assign prob_write_now     = writing | init_busy
+                              | (table_write_now & table_select_held & (table_lane_held == 3'(i)));
+    assign prob_write_row_now = (init_busy | table_write_now) ? table_lane_row[5:0] : writer_entry[15:10];
+    assign map_read_row_now   = table_map_read ? table_row_held : slot_map_row;
+    assign prob_read_row_now  = table_prob_read ? table_row_held[5:0] : prob_row;
+
+    always_comb begin
+      for (int s = 0; s < LOOKAHEAD; s++) begin
+        map_data_loaded[s] = map_flight & (map_flight_from == SLOT_WIDTH'(s)) & ~map_flight_patched;
+      end
+    end
+
+    read_write_check u_map_check (
+      .clk         (clk),
+      .core_reset  (core_reset),
+      .read        (lane_map_read),
+      .read_row    (map_read_row_now),
+      .write       (map_write_now),
+      .write_row   (map_write_row_now),
+      .data_used   ((|map_data_loaded) | table_read_capture)
+    );
+
+    read_write_check #(.ROW_WIDTH(6)) u_prob_check (
+      .clk         (clk),
+      .core_reset  (core_reset),
+      .read        (lane_prob_read),
+      .read_row    (prob_read_row_now),
+      .write       (prob_write_now),
+      .write_row   (prob_write_row_now),
+      .data_used   ((|prob_flight) | table_read_capture)
+    );
+
     always_ff @(posedge clk) begin
       if (!core_reset) begin
-        // No read in the lane's own write cycle
-        assert (!(writing && (slot_map_read || prob_issue)));
+        // The held write meets no other write of the lane
+        assert (!(held_write && (writing || init_busy || table_busy)));
+        // A copied word is never also read data in flight
+        assert (!(|(prob_copy & prob_flight)));
         // No write in the cycle that selects the lane's next probability
         assert (!(writing && (next_lane == 3'(i))));
         // A bin finds its word staged and every repeated read returned
