@@ -8,11 +8,13 @@ SHELL := /bin/bash
 
 help:
 	@echo "targets: test model model-test cases sim hazard-coverage list-coverage xcheck gate-activity synth place place-check"
+	@echo "         lookahead-sweep lookahead-bench-all write-cycle-coverage core-reset-tables"
 	@echo "         gds checks scan-flush handoff signoff"
 
 # Test command of the README and of CI
-test: model-test sim hazard-coverage list-coverage xcheck gate-check-probe gate-activity \
-	gate-activity-probe
+test: model-test sim hazard-coverage-listed list-coverage xcheck gate-check-probe gate-activity \
+	gate-activity-probe read-write-probe lookahead-sweep write-cycle-coverage write-cycle-coverage-probe \
+	core-reset-tables core-reset-probe
 	python3 model/make_cases.py --check
 
 .PHONY: help test
@@ -22,6 +24,9 @@ include murphi/murphi.mk
 include tb/sim.mk
 include tb/gate_check.mk
 include tb/gate_activity.mk
+include tb/write_cycle.mk
+include tb/read_write.mk
+include tb/lookahead.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
