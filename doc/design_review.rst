@@ -195,7 +195,42 @@ MG-4  M    A gated register group whose enable        No register group is gated
                                                       alone.
 ===== ==== ========================================== ====================================== ==============================
 
-7. State of the Covering Tests
+7. Review of Reads in Write Cycles
+==================================
+
+Release 1.2 took 9.5006 cycles per node at ``LOOKAHEAD`` 2, because a lane
+read only in cycles in which it did not write. The plan now lets a lane read
+in its write cycles (section 4.2.1 of the plan), and one review worked cases
+through that rule against the built window by reading. Its findings are
+listed below.
+
+===== ==== ========================================== ====================================== ==============================
+Row   Sev. Failing case                               Fix                                    Covered by
+===== ==== ========================================== ====================================== ==============================
+LW-1  H    A probability read issued in the write     A read issued in the write cycle       the Murphi model at two and
+           cycle of the row being written is served   counts as a read in flight for that    three slots; the bench at
+           from the writer's word, but rule 3 only    write. Rule 3 covers every slot that   ``LOOKAHEAD`` 2 and 3 with
+           reaches slots whose read was issued        the read serves, so a changed context  outputs unchanged; the bin of
+           earlier, so a slot keeps the row of the    sends the slot to the new row from     rule 3 on a read issued in the
+           old context.                               the next cycle.                        write cycle
+LW-2  M    A map read that waits for a write of the   The write gives way. Every map read in the bench's cycles above nine
+           same row at ``LOOKAHEAD`` 2 delays one of  a write cycle holds that cycle's map   counted by cause at
+           the two slot chains for good, and the      write in a one-entry buffer of the     ``LOOKAHEAD`` 2; the bins of a
+           cycle model, which has no ports, cannot    lane, written in the next cycle, and   map read of the written row
+           show it.                                   the bench counts the cycles above      in its write cycle
+                                                      nine by cause.
+LW-3  L    A write held in the first cycle of a core  No lane read is issued while the core  the core reset bench at
+           reset is lost when the buffer's valid      reset is set, so no write is held      ``LOOKAHEAD`` 2 and 3, with the
+           flag is reset, although the tables must    into it, and a write held from the     tables read back over AXI
+           keep their contents.                       cycle before lands in the reset's      against the reference model
+                                                      first cycle.
+===== ==== ========================================== ====================================== ==============================
+
+The window holds every map write that meets a map read, not only one that
+meets a read of the same row and another entry. The hold then depends on
+registers alone, and no row compare lies on a path into a macro pin.
+
+8. State of the Covering Tests
 ==============================
 
 The state of each row's covering test or run, as it stands in the project,

@@ -186,3 +186,17 @@ SCAN_ODB ?=
 scan-flush:
 	python3 scripts/scan_flush.py --results $(FLOW_RESULTS) --work build/scan \
 		$(if $(SCAN_ODB),--database $(SCAN_ODB))
+
+# Worst setup at SS and hold at FF into the lane macros' pins and clock gate
+# enables and into the window's decision registers, mode func. A report for
+# the run records, no limit.
+window-paths: $(CHECK_DIR)/window_paths_SS.tsv $(CHECK_DIR)/window_paths_FF.tsv
+
+$(CHECK_DIR)/window_paths_%.tsv: $(CHECK_ODB) $(CHECK_SPEF) $(MODE_SDC_func) \
+		scripts/timing_setup.tcl scripts/window_paths.tcl
+	@mkdir -p $(dir $@)
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF='$(CHECK_SPEF)' CHECK_CORNER=$* CHECK_SDC='$(MODE_SDC_func)' \
+	CHECK_MACROS='$(CHECK_MACROS)' CHECK_OUT=$@.partial \
+	$(OPENROAD_CHECK) scripts/window_paths.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.partial $@
+.PHONY: window-paths
