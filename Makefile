@@ -8,7 +8,7 @@ SHELL := /bin/bash
 
 help:
 	@echo "targets: test model model-test cases sim hazard-coverage list-coverage xcheck gate-activity synth place place-check"
-	@echo "         lookahead-sweep lookahead-bench-all write-cycle-coverage core-reset-tables"
+	@echo "         lookahead-sweep lookahead-bench-all write-cycle-coverage core-reset-tables window-mutants"
 	@echo "         gds checks scan-flush handoff signoff"
 
 # Test command of the README and of CI
@@ -27,6 +27,7 @@ include tb/gate_activity.mk
 include tb/write_cycle.mk
 include tb/read_write.mk
 include tb/lookahead.mk
+include tb/window_mutants.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk
