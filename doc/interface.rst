@@ -777,8 +777,12 @@ Figure                                      Bound
 =========================================== ============
 latency                                     18 cycles
 cycles per node, sustained, LOOKAHEAD >= 3  8
-cycles per node, LOOKAHEAD = 2              9.5
+cycles per node, LOOKAHEAD = 2              9
 =========================================== ============
+
+At ``LOOKAHEAD`` = 2 the workload measures 9.000853 cycles per node, three
+cycles above the bound, all from one late issue of the walker
+(specification, section 10.2). The block is built at 3.
 
 The first depths of a slice that starts at the root hold fewer nodes than
 the pipeline. Each such depth waits for its parents' occupancies to leave

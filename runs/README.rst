@@ -51,6 +51,8 @@ signoff_12        GDS        15.7       0.0          9.2      0          0     7
 gate1 to gate7    CTS        0.5 to 2.3 --           13.5     --         --    --         --       --     --
 signoff_13        GDS        0.5        0.0          6.4      0          0     7,315      53,612   54.7%  70 min
 signoff_14        GDS        8.3        0.0          10.5     0          0     7,310      53,546   54.7%  73 min
+synth_lookahead_4 synthesis  --         --           --       --         --    6,608      54,283   --     13 min
+lw1               GRT        0.7        0.0          --       0          --    --         --       --     stopped
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2). In the placement
@@ -73,6 +75,11 @@ at the end of their last stage. Run signoff_10 is one clean ``make
 signoff`` of release 1.0's design. Run signoff_11 was stopped in detailed
 routing, whose violation count it gives. Run signoff_12, the closing run
 of release 1.1, ran on 12 threads, the routed runs before it on 7.
+Run synth_lookahead_4 gives its count at ``LOOKAHEAD`` 3 here, and took 13
+minutes with five syntheses side by side. Run lw1 built release 1.3's RTL (a commit outside main with the
+same RTL and flow as c73d4d3) on 8 threads to judge timing at global route,
+where the flow read +0.7 ps of setup; it was stopped in detailed routing to
+free the cores for run signoff_15.
 
 2. Continuous integration
 =========================
