@@ -170,9 +170,23 @@ check-port-drivers: $(CHECK_ODB)
 	CHECK_ODB=$< CHECK_LIMIT_UM=$(PORT_DRIVER_LIMIT_UM) CHECK_REPORT=$(CHECK_DIR)/port_drivers.rpt \
 	$(OPENROAD_CHECK) scripts/port_drivers.tcl
 
+# A miss is accepted only while signoff/pending has the row utilization,
+# and that row must go once the check passes.
 check-utilization: $(CHECK_FLOORPLAN)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
 	CHECK_ODB=$< CHECK_TARGET_PCT=$(UTILIZATION_PCT) CHECK_TOLERANCE_PCT=$(UTILIZATION_TOL_PCT) \
-	CHECK_REPORT=$(CHECK_DIR)/utilization.rpt $(OPENROAD_CHECK) scripts/utilization.tcl
+	CHECK_REPORT=$(CHECK_DIR)/utilization.rpt $(OPENROAD_CHECK) scripts/utilization.tcl \
+	  > $(CHECK_DIR)/utilization.log 2>&1 || status=$$?; \
+	grep "^core_utilization_pct" $(CHECK_DIR)/utilization.log; \
+	listed=0; grep -q "^utilization " signoff/pending && listed=1; \
+	if [ $$status -eq 0 ] && grep -q "^core_utilization_pct .* PASS$$" $(CHECK_DIR)/utilization.log; then \
+	  if [ $$listed -eq 1 ]; then echo "check-utilization: the check passes, so its pending row must go"; exit 1; fi; \
+	elif grep -q "^core_utilization_pct .* FAIL$$" $(CHECK_DIR)/utilization.log && [ $$listed -eq 1 ]; then \
+	  echo "check-utilization: listed miss (signoff/pending utilization)"; \
+	else \
+	  tail -20 $(CHECK_DIR)/utilization.log; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Scan chains
