@@ -85,10 +85,10 @@ foreach {table master} {map fakeregfile_128x64 probability fakeregfile_64x64} {
     }
     lappend groups "$table gate enables" $enables
 }
-foreach {name patterns} {"held write" *held_write* "held row and field" {*held_row* *held_field*}
-                         "held entry" *held_entry* "map data not loaded" *map_flight_patched*
-                         "probability in flight" *prob_flight\[* "word held" *word_held*
-                         "slot words" *.word\[* "slot entries" *.entry\[* "staged words" *staged_word*} {
+foreach {name patterns} {"held write" u_window.*held_write* "held row and field" {u_window.*held_row* u_window.*held_field*}
+                         "held entry" u_window.*held_entry* "map data not loaded" u_window.*map_flight_patched*
+                         "probability in flight" u_window.*prob_flight\[* "word held" u_window.*word_held*
+                         "slot words" u_window.*.word\[* "slot entries" u_window.*.entry\[* "staged words" u_window.*staged_word*} {
     set pins {}
     foreach register [get_cells -quiet $patterns] {
         if {[regexp {^(DFF|SDF)} [get_property $register ref_name]]} {
