@@ -235,7 +235,8 @@ registers alone, and no row compare lies on a path into a macro pin.
 
 The state of each row's covering test or run, as it stands in the project,
 is given below. Run signoff_14 is the closing run of release 1.2, and the
-older rows name the runs that closed them.
+older rows name the runs that closed them. The LW rows are judged on the RTL
+of release 1.3.
 
 ============== ==================================================================
 Rows           State
@@ -244,7 +245,9 @@ DR-1, DR-7     window model check passes; bench ``hazards`` and hazard coverage 
 DR-2, DR-8     bench ``tree`` passes with the latency assertion (18 cycles)
 DR-3           bench ``workload`` passes and fails above 8.000 cycles per node at
                LOOKAHEAD 3; 8.000 with the one-node list (8.0179 without it)
-DR-4           ``make sim-lookahead`` gives 9.5006 and 8.000; 9.5006 is above 9.5 (open)
+DR-4           ``make lookahead-sweep`` gives 9.000853 cycles per node at LOOKAHEAD 2
+               (9.5006 in release 1.2) and 8.000 at 3 to 6; the three cycles above
+               nine come from one late issue of the walker (open)
 DR-5, SR-1     bench ``phase`` and every run with the bench's own AXI clock pass;
                sign-off slack passes in func at SS, TT and FF, AXI ports included
                (signoff_7)
@@ -324,4 +327,18 @@ MG-4           no register group is gated, so no enable can hold off a reset;
                the power goal is met without them (67.8 mW, signoff_14); closed
                by the design choice, and the reset check of a gated group was
                not written
+LW-1           the window model passes at two and three slots, and fails with rule
+               3 left off a read issued in the write cycle; every bench run passes at
+               LOOKAHEAD 2 and 3 with unchanged outputs; the coverage bin of rule 3
+               on a read issued in the write cycle is hit in every lane at 2 and 3
+               (``make write-cycle-coverage``); closed
+LW-2           every map read is issued at its pattern's arrival and the write
+               gives way through the buffer; ``make lookahead-sweep`` charges no
+               cycle above nine at LOOKAHEAD 2 to the read ports or the write buffer,
+               and the bins of a map read of the written row in its write cycle are
+               hit; closed (the three walker cycles stay open under DR-4)
+LW-3           ``make core-reset-tables`` passes 112 core resets in mid-traffic at
+               LOOKAHEAD 2 and 3, in the cycle of a held write among others, with
+               every table row read back against the model, and fails with lane
+               reads allowed during the reset (``make core-reset-probe``); closed
 ============== ==================================================================

@@ -662,26 +662,37 @@ Target                    What it does
 13. Results
 ===========
 
-The closing run is signoff_14 (``runs/signoff_14.rst``), one clean ``make
-signoff`` at commit 1e455e8, in which every step passed. Its results and
-those of release 1.1 (run signoff_12) are listed below.
+The closing run of release 1.3 is signoff_16 (``runs/signoff_16.rst``), one
+clean ``make signoff`` at commit 8fc31bd, with the window's reads in write
+cycles and the flow of release 1.2. Its results and those of release 1.2
+(run signoff_14) are listed below.
 
 ============================================ ============== ==============
-Figure                                       signoff_12     signoff_14
+Figure                                       signoff_14     signoff_16
 ============================================ ============== ==============
-power, sustained workload at SS              145.76 mW      67.80 mW
-worst setup, func at SS                      +15.7 ps       +8.3 ps
-worst hold, func at FF and shift at FF       +9.2, +8.9 ps  +10.5, +10.5 ps
-insertion delay, SS / FF                     311.9 / 187.6  306.6 / 187.3
-skew over flops and macro pins, SS / FF      54.4 / 26.6    46.8 / 25.2
-worst tree pin slew, SS / TT / FF            51.4/48.0/46.6 50.4/47.4/48.0
-hold buffers, share of cell area             4.39%          4.45%
-SLVT share of cells                          10.53%         14.38%
-static drop, worst rail                      1.21%          0.55%
+power, sustained workload at SS              67.80 mW       68.72 mW
+worst setup, func at SS                      +8.3 ps        +23.7 ps
+worst hold, func at FF and shift at FF       +10.5, +10.5   +8.6, +8.6 ps
+insertion delay, SS / FF                     306.6 / 187.3  295.0 / 185.3
+skew over flops and macro pins, SS / FF      46.8 / 25.2    38.1 / 27.0
+worst tree pin slew, SS / TT / FF            50.4/47.4/48.0 49.2/42.4/40.7
+hold buffers, share of cell area             4.45%          4.12%
+SLVT share of cells                          14.38%         14.26%
+utilization at the floorplan                 53.83%         54.67%
+static drop, worst rail                      0.55%          0.54%
 data pins over a Liberty limit               none           none
 farthest output driver from its pin          3.06 um        3.06 um
-cells and cell area, macros left out         52,428, 7,269  53,546, 7,310
+cells and cell area, macros left out         53,546, 7,310  54,893, 7,570
 ============================================ ============== ==============
+
+The write buffers and copy paths of the window add 206 um2 of synthesized
+logic, so the floorplan's utilization exceeds the 53% of section 2 by 1.67
+points on the same outline, which the locked limits fix. Placement, routing
+and timing show no strain from it: global routing has no overflow and the
+router leaves no violation. The worst paths into the lane macros and the
+window's registers are given in ``runs/signoff_15.rst``, section 3, and
+every one keeps at least +48.5 ps of setup at SS and +12.6 ps of hold at
+FF.
 
 Timing rests on the macros' typical-only views with a 10% derate, so every
 figure is an estimate, and so does the power figure, which rests on the

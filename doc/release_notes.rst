@@ -256,3 +256,95 @@ bench runs; three of them only open a macro gate in more cycles and are
 caught by ``make gate-activity-probe``. The macro gates open in more cycles
 than their ports are used, and ``test_mode`` hides the gates' enable logic
 from capture. The weaknesses listed in section 1.5 still stand.
+
+4. Release 1.3
+==============
+
+4.1 Contents
+------------
+
+Release 1.3 is the design of commit 8fc31bd. Its lanes read in their write
+cycles (*ocd_engine: Specification*, section 9.3): a probability read of
+the written row serves its slots from the writer's word, rule 3 covers a
+read issued in the write cycle, every map write that meets a map read waits
+one cycle in a one-entry buffer of the lane, and no lane read is issued
+while the core reset is set. The workload at ``LOOKAHEAD`` 2 then takes
+9.000853 cycles per node, against 9.5006 in release 1.2, and the engine,
+built at 3, keeps 8.000. The RTL change lies in the window and its lanes,
+with an assertion that no data of a read that met a write of its row is
+used. The flow is that of release 1.2. Its closing run is signoff_16
+(``runs/signoff_16.rst``), one ``make signoff FLOW_VARIANT=signoff16
+FLOW_CORES=12`` from a clean clone of that commit. Run signoff_15, at
+commit 0c78a44 with the same design and flow, failed the sign-off's record
+group and the utilization check alone (``runs/signoff_15.rst``); its
+database gave the sign-off record of this release (``--record``), and the
+utilization miss was listed before run signoff_16.
+
+4.2 Sign-off verdict
+--------------------
+
+The closing run's ``make signoff`` passed every step: the sign-off command
+gave the verdict below, and the project's checks, the scan flush, the
+four-state check and the hand-off read-back passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS ocd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/ocd_engine.toml --release`` on the closing run's
+database, at the commit that holds this release's records, gave the
+verdict below.
+
+.. code-block:: text
+
+   VERDICT_RELEASE
+
+4.3 Figures
+-----------
+
+The figures of the closing run against the targets are given below, with
+release 1.2's for comparison. Timing rests on the macros' typical-only
+views with a 10% derate, and the power on their typical views and clock-pin
+energy.
+
+================================================ ==================== ============================== ========
+Target                                           Limit                signoff_16 (signoff_14)        Status
+================================================ ==================== ============================== ========
+cycles per node, workload at ``LOOKAHEAD`` 2     9 (requirements)     9.000853 (9.5006)              missed
+cycles per node, workload at 3 to 6              8.0                  8.000 (8.000 at 3)             met
+latency, at 2 to 6                               18 cycles            18 (18)                        met
+power, sustained workload at SS                  80 mW                68.7 mW (67.8 mW)              met
+cells at ``LOOKAHEAD`` 3, nearest 50,000         about 50,000         54,283 (53,369)                met
+setup, every mode and corner                     no negative slack    +23.7 ps (+8.3 ps)             met
+hold, every mode and corner                      no negative slack    +8.6 ps (+10.5 ps)             met
+insertion delay, SS / FF                         350 ps               295.0 / 185.3 ps               met
+skew with macro pins, SS / FF                    80 ps                38.1 / 27.0 ps                 met
+clock tree pin slew, SS / TT / FF                60 ps                49.2 / 42.4 / 40.7 ps          met
+hold buffers                                     under 10%            4.12% (4.45%)                  met
+SLVT share                                       25%                  14.26% (14.38%)                met
+utilization at the start                         53%                  54.67% (53.83%)                missed
+outline                                          27,434 um2           27,434 um2                     met
+static IR drop, VDD / VSS                        3%                   0.54% / 0.52%                  met
+DRC and LVS                                      clean                clean                          met
+scan flush, 8 chains                             no miss              no miss                        met
+coverage, lines / branches                       90%                  99.47% / 98.72%                met
+mutants, all / control                           26 of 30, 14 of 20   26 of 30, 17 of 20             met
+output driver to its pin                         5 um                 3.06 um                        met
+hand-off read-back                               1 ps                 0.30 ps clock to output        met
+================================================ ==================== ============================== ========
+
+4.4 Open items
+--------------
+
+Four rows stand in ``signoff/pending``. ``sim_lookahead``: the three cycles
+above nine at ``LOOKAHEAD`` 2 come from one late issue of the walker at a
+cube change, which two slots cannot make up; the walker was not changed.
+``utilization``: the window's added logic raises the floorplan's
+utilization to 54.67% on the locked outline. ``bench_lookahead_5_6``: the
+``small_large`` run fails at ``LOOKAHEAD`` 5 and 6 on a locked bench's
+four-entry queue check alone. ``hazard_coverage_seed5``: the locked
+coverage run of seed 5 misses two rare forwarding bins that other seeds
+reach. Seven drawn mutants survive the sign-off's bench runs, and the map
+request path of the window no longer acts in any bench run
+(``runs/write_cycles.rst``). The weaknesses listed in section 1.5 still
+stand.

@@ -53,6 +53,8 @@ signoff_13        GDS        0.5        0.0          6.4      0          0     7
 signoff_14        GDS        8.3        0.0          10.5     0          0     7,310      53,546   54.7%  73 min
 synth_lookahead_4 synthesis  --         --           --       --         --    6,608      54,283   --     13 min
 lw1               GRT        0.7        0.0          --       0          --    --         --       --     stopped
+signoff_15        GDS        23.7       0.0          8.6      0          0     7,570      54,893   55.7%  70 min
+signoff_16        GDS        23.7       0.0          8.6      0          0     7,570      54,893   55.7%  72 min
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2). In the placement
@@ -79,7 +81,10 @@ Run synth_lookahead_4 gives its count at ``LOOKAHEAD`` 3 here, and took 13
 minutes with five syntheses side by side. Run lw1 built release 1.3's RTL (a commit outside main with the
 same RTL and flow as c73d4d3) on 8 threads to judge timing at global route,
 where the flow read +0.7 ps of setup; it was stopped in detailed routing to
-free the cores for run signoff_15.
+free the cores for run signoff_15. Run signoff_15 failed only the sign-off's
+record group and the utilization check (54.67% at the floorplan), and run
+signoff_16, the closing run of release 1.3, repeated it at the commit with
+its sign-off record and the utilization row, with the same results.
 
 2. Continuous integration
 =========================
