@@ -292,12 +292,12 @@ four-state check and the hand-off read-back passed.
    SIGNOFF PASS ocd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 ``signoff run signoff/ocd_engine.toml --release`` on the closing run's
-database, at the commit that holds this release's records, gave the
-verdict below.
+database, at commit c34c5f0, which holds this release's records, gave the
+verdict below. The lock check passed in it.
 
 .. code-block:: text
 
-   VERDICT_RELEASE
+   SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 4.3 Figures
 -----------

@@ -1236,7 +1236,10 @@ At ``LOOKAHEAD`` = 2 the same run measures 9.000853 cycles per node and a
 latency of 18 cycles with the reads in write cycles of section 9.3. No read
 port or write buffer adds a cycle. The three cycles above nine fall before
 node 1592 in decode order, for which the walker held its issue for three
-cycles with a slot free while the node port offered nodes. At two slots no
+cycles with a slot free while the node port offered nodes. The walker
+stayed idle on the node's buffer until the word queue had drained into it
+(section 6.4), although the node's own word and its limit word had been
+written several cycles earlier. At two slots no
 later node can make up a late issue, since a node spends nine cycles from
 issue to its first bin and nine more until its slot is freed, so the bound
 of nine cycles is missed by those three. At three slots the window absorbs

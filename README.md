@@ -96,7 +96,7 @@ Closed in release 1.0: static IR drop (the macro grid), data slew (RV-4), the AX
 
 Open, in `signoff/pending` with its figure and cause:
 
-- `sim_lookahead`: 9.000853 cycles per node at LOOKAHEAD 2 against the requirements' nine. The three cycles come from one late issue of the walker at a cube change of depth 8, with the node port offering nodes; at two slots no later node can make them up. The one attempt made is the reads in write cycles; the walker lies outside the window and was not changed.
+- `sim_lookahead`: 9.000853 cycles per node at LOOKAHEAD 2 against the requirements' nine. The three cycles come from one late issue of the walker at a cube change of depth 8, with the node port offering nodes: the walker stays idle on a buffer until the word queue has drained into it (specification, section 6.4), although that node's words were already written. At two slots no later node can make them up. The one attempt made is the reads in write cycles; a walker that scans during the drain would change the plan's walk rule and was not built.
 - `utilization`: 54.67% at the floorplan against 53% within 1 point, on the outline that the locked limits fix, after the window's write buffers and copy paths added 206 um2 of synthesized logic. No attempt was made to recover the area.
 - `bench_lookahead_5_6`: every bench run passes at LOOKAHEAD 2, 3 and 4, and at 5 and 6 all but `small_large`, which checks a four-entry output queue in a locked bench while the queue holds LOOKAHEAD entries above 4 (`make lookahead-bench-all`).
 - `hazard_coverage_seed5`: the locked coverage run of seed 5 misses two rare bins of read data at distance 2, which other seeds reach; `make hazard-coverage-seeds` judges seeds 5 and 1 together and passes.
@@ -194,7 +194,7 @@ rebuilt, levels, faults`. The lock is checked in CI and in the release
 verdict, since the run's clone has no locked copy beside it.
 
 - `signoff run signoff/ocd_engine.toml --release` on signoff_16's database,
-  at the commit that holds this release's records: VERDICT_RELEASE.
+  at commit c34c5f0, which holds this release's records: `SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
 
 Release 1.2 is the design of commit 1e455e8, built by run signoff_14
 (`runs/signoff_14.rst`), one clean `make signoff` at that commit on 12
