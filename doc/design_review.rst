@@ -230,7 +230,48 @@ The window holds every map write that meets a map read, not only one that
 meets a read of the same row and another entry. The hold then depends on
 registers alone, and no row compare lies on a path into a macro pin.
 
-8. State of the Covering Tests
+8. Review of the Walk during the Drain
+=====================================
+
+At ``LOOKAHEAD`` 2 the bench left three cycles above nine per node after
+release 1.3, all at one cube that had waited in the word queue: the walker
+stayed idle on the cube's buffer until the queue had drained. The walker
+now starts on the buffer while the queue drains (section 6.4 of the
+specification). Before the atlas RTL changed, the cases below were worked
+through that rule by reading the walker and the queue, and each row gives
+the rule that the fix added.
+
+===== ==== ========================================== ====================================== ==============================
+Row   Sev. Failing case                               Fix                                    Covered by
+===== ==== ========================================== ====================================== ==============================
+WD-1  H    A node in the first drained word whose     The node is walked only while the      directed bench cases with the
+           limit code lies in a later queued word.    queue's head lies beyond its limit     walk checker; outputs against
+           The loader passed that code long before,   word (rule 1).                         the reference model
+           so the walk rule alone lets it issue, and
+           its fetch reads the unwritten words as
+           zero.
+WD-2  M    A cube closed while it waited. A walker    No walk ends while the queue drains    directed bench case
+           that finds no further written node ends    (rule 4).
+           its walk and leaves the nodes of the
+           queued words unwalked.
+WD-3  M    The collect register holds a word beyond   No move to the collect register while  directed bench case
+           every queued word, and the walker moves    the queue drains (rule 2).
+           to it and skips the queued words' nodes.
+WD-4  M    The walker has found every written node    No node is taken from the input        directed bench case
+           and takes the node that the loader         register while the queue drains
+           receives as its next one, skipping the     (rule 3).
+           queued words' nodes.
+WD-5  L    Walker reads and the issued nodes'         None. The bench and the cycle model    ``make lookahead-sweep``,
+           fetches take bank cycles ahead of the      measure it.                            cycle model of section 10.1
+           drain, so the queue drains more slowly.
+===== ==== ========================================== ====================================== ==============================
+
+A one-node cube never waits with words in the queue, since its one word
+stays in the collect register until it closes, and no cube starts while the
+queue drains. The one-node list of section 6.5 therefore meets none of these
+cases.
+
+9. State of the Covering Tests
 ==============================
 
 The state of each row's covering test or run, as it stands in the project,

@@ -461,8 +461,8 @@ priority.
 
 The walker issues the nodes of a cube in order. A node (x, y, z) is walked
 once the loader has received a node of the same cube with local code at
-least that of (min(x+1, 31), min(y+1, 31), min(z+1, 31)), or the cube is
-closed. Every neighbour of the node lies at or before that code in Morton
+least that of (min(x+1, 31), min(y+1, 31), min(z+1, 31)), the node's
+limit code, or the cube is closed. Every neighbour of the node lies at or before that code in Morton
 order, so its bits are then known. The walker therefore follows the loader
 inside the cube being loaded, and the load of the next cube overlaps the
 decode of this one.
@@ -475,9 +475,26 @@ is free, the waiting cube takes it, and the queue drains into its banks one
 word per cycle through the loader's write port, so the fetch keeps priority.
 The loader stalls when the queue is full. No further cube starts while a
 cube waits or the queue drains, and a word that the loader completes during
-the drain waits in the collect register. The walker starts on the buffer
-only once the queue is empty, so every word that a node needs has then left
-the queue or is in the collect register.
+the drain waits in the collect register.
+
+The queue drains in Morton order, so while it drains the written words of
+its cube are the cube's first words, and the queue's head is the lowest word
+still to be written. The walker starts on the buffer as soon as the cube has
+taken it and searches the written words as they arrive. Until the queue is
+empty, the rules below keep it within the written words:
+
+1. A node is walked only if the queue's head lies beyond the word of its
+   limit code, in addition to the walk rule above.
+2. The walker does not move to the word in the collect register, which lies
+   beyond every queued word.
+3. The walker does not take its next node from the input register.
+4. A walk that finds no further written node does not end, even when the
+   cube is closed.
+
+Once the queue is empty, the walker follows the loader as above. A node
+whose neighbours lie in its own first words is thus issued while the rest of
+the cube drains, and no node is issued before every word that it needs has
+been written.
 
 The queue is sized by the cycle model of section 10.1. Without it, a large
 cube, then a cube of two nodes, then a cube whose first node is local
