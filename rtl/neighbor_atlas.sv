@@ -1051,6 +1051,7 @@ module neighbor_atlas (
   logic        issue_from_input;
   logic        issue_candidate;
   logic        walk_closing;
+  logic        walk_behind;
   logic        limit_passed;
   logic        candidate_walkable;
   logic [31:0] group_loaded;
@@ -1068,15 +1069,22 @@ module neighbor_atlas (
   assign found_word      = |scan_words;
   assign found_group     = |scan_groups;
 
+  // While the queue drains into the walker's buffer, the written words are
+  // the cube's first words and the rest wait in the queue. The walker then
+  // searches only the written words: it neither moves to the collect
+  // register nor takes a node from the input register, and it does not end
+  // the walk.
+  assign walk_behind   = queue_draining & (load_buffer == walk_buffer);
+
   // The collect register holds the newest word of the loading cube, so it is
   // searched after every written word.
-  assign collect_ahead = collect_in_walk & ({1'b0, collect_word} >= scan_from_index);
+  assign collect_ahead = collect_in_walk & ~walk_behind & ({1'b0, collect_word} >= scan_from_index);
   assign nothing_found = ~found_bit & ~found_word & ~found_group & ~collect_ahead;
 
   // When the walker has found every loaded node, the node loaded in this
   // cycle is the next one.
   assign take_walk = load_new & (new_buffer == walk_buffer);
-  assign load_walk = load_same & ~load_pending & (load_buffer == walk_buffer);
+  assign load_walk = load_same & ~load_pending & ~walk_behind & (load_buffer == walk_buffer);
   assign caught_up = ((walk_state == WALK_IDLE) & take_walk) |
                      ((walk_state == WALK_SCAN) & nothing_found & load_walk);
   // Only an idle walker issues straight from the input register. A walker
@@ -1090,11 +1098,14 @@ module neighbor_atlas (
   // two limit compares run in parallel and the load only selects. While a
   // cube waits in the queue, these terms describe the waiting cube, but the
   // walker's own cube is then closed and they change nothing.
+  // During the drain a node also waits until the queue's head lies beyond
+  // its limit word, because the loader passed its limit code long before.
   assign walk_closing       = (load_buffer == walk_buffer) & close_old;
   assign limit_passed       = (load_last_code >= candidate_limit) |
                               (load_same & (input_code >= candidate_limit));
-  assign candidate_walkable = buffer_closed[walk_buffer] | walk_closing |
-                              ((load_buffer == walk_buffer) & limit_passed);
+  assign candidate_walkable = (buffer_closed[walk_buffer] | walk_closing |
+                               ((load_buffer == walk_buffer) & limit_passed)) &
+                              ~(walk_behind & (queue_entry[0][41:32] <= candidate_limit[14:5]));
   assign issue_candidate    = (walk_state == WALK_HOLD) & candidate_walkable &
                               ~single_older[walk_buffer] & issue_allowed & ~fetch1_valid;
 
@@ -1102,7 +1113,7 @@ module neighbor_atlas (
   assign walk_issue_code = issue_single ? single_head[14:0] :
                            issue_from_input ? input_code : candidate_code;
 
-  assign walk_end = (walk_state == WALK_SCAN) & nothing_found & ~load_walk &
+  assign walk_end = (walk_state == WALK_SCAN) & nothing_found & ~load_walk & ~walk_behind &
                     (buffer_closed[walk_buffer] | walk_closing);
   assign walk_scan_done = (walk_state == WALK_SCAN) & nothing_found & buffer_closed[walk_buffer];
 
@@ -1165,8 +1176,7 @@ module neighbor_atlas (
       end else begin
         case (walk_state)
           WALK_IDLE: begin
-            if (buffer_taken[walk_buffer] & ~buffer_walked[walk_buffer] &
-                ~(queue_draining & (load_buffer == walk_buffer))) begin
+            if (buffer_taken[walk_buffer] & ~buffer_walked[walk_buffer]) begin
               walk_group    <= '0;
               walk_word     <= '0;
               bit_from      <= 6'd32;
