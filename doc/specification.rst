@@ -1204,8 +1204,15 @@ Queue words   Drain per cycle Idle cycles, lidar  Idle cycles, case 6.4
 16            4               300                 0
 ============= =============== =================== =====================
 
-A deeper queue drains longer before the walker can use its words, so 16
-entries are kept. The remaining idle cycles fall inside cubes, at nodes whose
+The table was made with a walker that waited for the whole drain, before
+the drain rules of section 6.4, and the lidar-like scene is not among the
+model's scenes, so it has not been run again. A deeper queue then drained
+longer before the walker could use its words, so 16 entries were kept. With
+the walker following the drain, the model's ``single`` scene at
+``LOOKAHEAD`` = 3 without the one-node list gives 8.0006 cycles per node
+with 16, 32 and 64 entries alike, where the waiting walker gave 8.0006,
+8.0039 and 8.0136 (run ``python3 model/cycle_model.py --scene single
+--lookahead 3 --queue 16 32 64 --single 0``). The remaining idle cycles fall inside cubes, at nodes whose
 walk code lies far ahead in Morton order (for example local x = 15, where
 x + 1 sets the top coordinate bit). The loader can then be at most one cube
 and one queue ahead of the walker, which is not always enough.
@@ -1249,29 +1256,27 @@ The bench run ``workload`` measures 8.000 cycles per node and a latency of
 18 cycles with the list (``make test`` and ``make sim-lookahead``), against
 8.0179 without it (run signoff_4).
 
-At ``LOOKAHEAD`` = 2 the same run measures 9.000853 cycles per node and a
-latency of 18 cycles with the reads in write cycles of section 9.3. No read
-port or write buffer adds a cycle. The three cycles above nine fall before
-node 1592 in decode order, for which the walker held its issue for three
-cycles with a slot free while the node port offered nodes. The walker
-stayed idle on the node's buffer until the word queue had drained into it
-(section 6.4), although the node's own word and its limit word had been
-written several cycles earlier. At two slots no
-later node can make up a late issue, since a node spends nine cycles from
-issue to its first bin and nine more until its slot is freed, so the bound
-of nine cycles is missed by those three. At three slots the window absorbs
-the delay. ``make lookahead-sweep`` counts the cycles above the bound by
+At ``LOOKAHEAD`` = 2 the same run measures 9.000000 cycles per node and a
+latency of 18 cycles, with the reads in write cycles of section 9.3 and the
+walk during the drain of section 6.4. With the reads in write cycles alone
+it measured 9.000853. Those three cycles above nine fell before node 1592
+in decode order, whose cube had waited in the word queue. The walker then
+stayed idle on the cube's buffer until the queue had drained, although the
+node's own word and its limit word had been written several cycles
+earlier. At two slots no later node can make up a late issue, since a node
+spends nine cycles from issue to its first bin and nine more until its slot
+is freed. ``make lookahead-sweep`` counts the cycles above the bound by
 cause, as listed below.
 
-============== ==========================
-Cause          Cycles above nine per node
-============== ==========================
-read port      0
-write buffer   0
-bit window     0
-walker         3
-idle input     0
-============== ==========================
+============== ============================ ==============================
+Cause          Reads in write cycles alone  With the walk during the drain
+============== ============================ ==============================
+read port      0                            0
+write buffer   0                            0
+bit window     0                            0
+walker         3                            0
+idle input     0                            0
+============== ============================ ==============================
 
 11. Units
 =========

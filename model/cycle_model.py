@@ -73,8 +73,9 @@ class Cube:
         self.received = 0
         self.closed = False
         self.words = set()
+        self.queued_words = []
         self.in_buffer = False
-        self.ready_time = None
+        self.drain_start = None
         self.fetched = 0
         self.size = 0
         self.single = False
@@ -89,6 +90,13 @@ def search_cycles(previous, code):
     if (previous & 0x7FFF) >> 10 == (code & 0x7FFF) >> 10:
         return SEARCH_CYCLES[1]
     return SEARCH_CYCLES[2]
+
+
+# The queue drains in order, one word a cycle from the cube's take, and a
+# node waits only for the queued words up to the word of its limit code.
+def drain_time(cube, limit_code):
+    waiting = sum(1 for word in cube.queued_words if word <= limit_code >> 5)
+    return cube.drain_start + math.ceil(waiting / DRAIN_WORDS_PER_CYCLE)
 
 
 def simulate(levels, first_depth, last_depth, lookahead, queue_words, single_entries=0,
@@ -197,7 +205,7 @@ def simulate(levels, first_depth, last_depth, lookahead, queue_words, single_ent
                     if len(buffers) < 2 and queued_cube is None:
                         buffers.append(cube_index)
                         cube.in_buffer = True
-                        cube.ready_time = time
+                        cube.drain_start = time
                         placed = True
                     elif queue_words > 0 and queued_cube is None:
                         queued_cube = cube_index
@@ -211,6 +219,7 @@ def simulate(levels, first_depth, last_depth, lookahead, queue_words, single_ent
                     if room:
                         if cube_index == queued_cube and not cube.in_buffer and new_word:
                             queue_used += 1
+                            cube.queued_words.append(word)
                         cube.words.add(word)
                         cube.received_code = morton & 0x7FFF
                         cube.received += 1
@@ -225,7 +234,7 @@ def simulate(levels, first_depth, last_depth, lookahead, queue_words, single_ent
                 cube = cubes[queued_cube]
                 buffers.append(queued_cube)
                 cube.in_buffer = True
-                cube.ready_time = time + math.ceil(queue_used / DRAIN_WORDS_PER_CYCLE)
+                cube.drain_start = time
                 queued_cube = None
 
         # count rule at the last cube of a depth
@@ -262,7 +271,7 @@ def simulate(levels, first_depth, last_depth, lookahead, queue_words, single_ent
                 blocked[time] = None
             elif not cube.in_buffer:
                 blocked[time] = "cube waits for a buffer"
-            elif cube.ready_time > time:
+            elif drain_time(cube, walk_target(order[walked][1])) > time:
                 blocked[time] = "queue drains into the buffer"
             elif not (cube.closed or cube.received_code >= walk_target(order[walked][1])):
                 if cube.received == cube.size:
