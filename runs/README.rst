@@ -55,6 +55,7 @@ synth_lookahead_4 synthesis  --         --           --       --         --    6
 lw1               GRT        0.7        0.0          --       0          --    --         --       --     stopped
 signoff_15        GDS        23.7       0.0          8.6      0          0     7,570      54,893   55.7%  70 min
 signoff_16        GDS        23.7       0.0          8.6      0          0     7,570      54,893   55.7%  72 min
+synth_lookahead_5 synthesis  --         --           --       --         --    6,540      52,056   --     14 min
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2). In the placement
@@ -85,6 +86,8 @@ free the cores for run signoff_15. Run signoff_15 failed only the sign-off's
 record group and the utilization check (54.67% at the floorplan), and run
 signoff_16, the closing run of release 1.3, repeated it at the commit with
 its sign-off record and the utilization row, with the same results.
+Run synth_lookahead_5 gives the count at ``LOOKAHEAD`` 3 of run
+signoff_17's own synthesis.
 
 2. Continuous integration
 =========================
