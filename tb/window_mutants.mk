@@ -180,7 +180,7 @@ $(WINDOW_MUTANT_DIR)/%/result.json: design.json $(SIM_BENCH) $(SIM_RTL) tb/windo
 WINDOW_CORE_RESET_FLAGS := $(subst ocd_tb,core_reset_tb,$(subst --build-jobs $(SIM_JOBS),--build-jobs 1,$(SIM_VERILATOR_FLAGS)))
 WINDOW_CORE_RESET_RUNS  := "+axiphase=0 +seed=1" "+axiphase=1 +seed=2"
 
-$(WINDOW_MUTANT_DIR)/%/result_core_reset.json: $(WINDOW_MUTANT_DIR)/%/result.json tb/core_reset_tb.sv tb/core_reset_check.py
+$(WINDOW_MUTANT_DIR)/%/result_core_reset.json: $(WINDOW_MUTANT_DIR)/%/result.json tb/core_reset_tb.sv tb/engine_bench.svh tb/core_reset_check.py
 	rm -rf $(@D)/core_reset
 	if [ $(window_mutant) != none ] && python3 tb/window_mutants.py caught $<; then \
 	  echo "[]" > $@; \

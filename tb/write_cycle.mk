@@ -83,7 +83,7 @@ write-cycle-coverage-probe:
 # ----------------------------------------------------------------------------
 
 # The bench's own top takes LOOKAHEAD as a parameter.
-$(CORE_RESET_DIR)/lookahead_%/core_reset_tb: design.json $(SIM_BENCH) $(SIM_RTL) tb/core_reset_tb.sv
+$(CORE_RESET_DIR)/lookahead_%/core_reset_tb: design.json $(SIM_BENCH) $(SIM_RTL) tb/core_reset_tb.sv tb/engine_bench.svh
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	verilator $(CORE_RESET_FLAGS) -GLOOKAHEAD=$* --Mdir $(@D) $(SIM_RTL) $(CORE_RESET_MODELS) tb/core_reset_tb.sv \
