@@ -9,7 +9,7 @@ SHELL := /bin/bash
 help:
 	@echo "targets: test model model-test cases sim hazard-coverage list-coverage xcheck gate-activity synth place place-check"
 	@echo "         lookahead-sweep lookahead-bench-all write-cycle-coverage core-reset-tables window-mutants"
-	@echo "         gds checks scan-flush handoff signoff"
+	@echo "         walk-drain walk-drain-mutants gds checks scan-flush handoff signoff"
 
 # Test command of the README and of CI
 test: model-test sim hazard-coverage-listed list-coverage xcheck gate-check-probe gate-activity \
@@ -28,6 +28,7 @@ include tb/write_cycle.mk
 include tb/read_write.mk
 include tb/lookahead.mk
 include tb/window_mutants.mk
+include tb/walk_drain.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/power.mk

@@ -16,9 +16,10 @@ LOOKAHEAD_BUILDS       = $(foreach slots,$(1),$(SIM_DIR)/sweep_$(slots)/ocd_tb)
 
 # The bench may not override the parameter, so each build takes a copy of
 # the RTL with another default, as sim-lookahead does. The idle cycle probe
-# is compiled into these builds only. They are compiled without
-# optimisation, because their runs take far less time than the compile.
-$(SIM_DIR)/sweep_%/ocd_tb: design.json $(SIM_BENCH) $(SIM_RTL) tb/idle_cycle_causes.sv
+# and the walk drain check are compiled into these builds only. They are
+# compiled without optimisation, because their runs take far less time than
+# the compile.
+$(SIM_DIR)/sweep_%/ocd_tb: design.json $(SIM_BENCH) $(SIM_RTL) tb/idle_cycle_causes.sv tb/walk_drain_check.sv
 	rm -rf $(SIM_DIR)/sweep_$*
 	mkdir -p $(SIM_DIR)/sweep_$*/rtl
 	cp $(SIM_RTL) $(SIM_DIR)/sweep_$*/rtl/
@@ -27,7 +28,7 @@ $(SIM_DIR)/sweep_%/ocd_tb: design.json $(SIM_BENCH) $(SIM_RTL) tb/idle_cycle_cau
 	grep -q "LOOKAHEAD *= *$*$$" $(SIM_DIR)/sweep_$*/rtl/ocd_engine.sv || \
 	  { echo "lookahead: LOOKAHEAD not set to $* in ocd_engine.sv"; exit 1; }
 	verilator $(SIM_VERILATOR_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(SIM_DIR)/sweep_$* \
-	  $(addprefix $(SIM_DIR)/sweep_$*/rtl/,$(notdir $(SIM_RTL))) $(SIM_BENCH) tb/idle_cycle_causes.sv \
+	  $(addprefix $(SIM_DIR)/sweep_$*/rtl/,$(notdir $(SIM_RTL))) $(SIM_BENCH) tb/idle_cycle_causes.sv tb/walk_drain_check.sv \
 	  > $(SIM_DIR)/sweep_$*/build.log 2>&1 || { tail -20 $(SIM_DIR)/sweep_$*/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
