@@ -14,7 +14,7 @@ help:
 # Test command of the README and of CI
 test: model-test sim hazard-coverage-listed list-coverage xcheck gate-check-probe gate-activity \
 	gate-activity-probe read-write-probe lookahead-sweep write-cycle-coverage write-cycle-coverage-probe \
-	core-reset-tables core-reset-probe
+	core-reset-tables core-reset-probe walk-drain walk-drain-judge-probe walk-drain-mutants
 	python3 model/make_cases.py --check
 
 .PHONY: help test

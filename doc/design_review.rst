@@ -231,7 +231,7 @@ meets a read of the same row and another entry. The hold then depends on
 registers alone, and no row compare lies on a path into a macro pin.
 
 8. Review of the Walk during the Drain
-=====================================
+======================================
 
 At ``LOOKAHEAD`` 2 the bench left three cycles above nine per node after
 release 1.3, all at one cube that had waited in the word queue: the walker
@@ -271,13 +271,19 @@ stays in the collect register until it closes, and no cube starts while the
 queue drains. The one-node list of section 6.5 therefore meets none of these
 cases.
 
+The directed cases were written after the RTL, from the specification. They
+reach WD-1 at ``LOOKAHEAD`` 3 and never reach WD-2 to WD-4, because the
+walker comes to the draining buffer only in the drain's last cycles
+(section 6.4 of the specification). The rules of WD-2 to WD-4 are kept as
+guards.
+
 9. State of the Covering Tests
 ==============================
 
 The state of each row's covering test or run, as it stands in the project,
 is given below. Run signoff_14 is the closing run of release 1.2, and the
 older rows name the runs that closed them. The LW rows are judged on the RTL
-of release 1.3.
+of release 1.3, and the WD rows on that with the walk during the drain.
 
 ============== ==================================================================
 Rows           State
@@ -286,9 +292,10 @@ DR-1, DR-7     window model check passes; bench ``hazards`` and hazard coverage 
 DR-2, DR-8     bench ``tree`` passes with the latency assertion (18 cycles)
 DR-3           bench ``workload`` passes and fails above 8.000 cycles per node at
                LOOKAHEAD 3; 8.000 with the one-node list (8.0179 without it)
-DR-4           ``make lookahead-sweep`` gives 9.000853 cycles per node at LOOKAHEAD 2
-               (9.5006 in release 1.2) and 8.000 at 3 to 6; the three cycles above
-               nine come from one late issue of the walker (open)
+DR-4           ``make lookahead-sweep`` gives 9.000000 cycles per node at LOOKAHEAD 2
+               with the walk during the drain (9.000853 in release 1.3, 9.5006 in
+               release 1.2) and 8.000 at 3 to 6, with no cycle above the bound by any
+               cause; closed
 DR-5, SR-1     bench ``phase`` and every run with the bench's own AXI clock pass;
                sign-off slack passes in func at SS, TT and FF, AXI ports included
                (signoff_7)
@@ -377,9 +384,24 @@ LW-2           every map read is issued at its pattern's arrival and the write
                gives way through the buffer; ``make lookahead-sweep`` charges no
                cycle above nine at LOOKAHEAD 2 to the read ports or the write buffer,
                and the bins of a map read of the written row in its write cycle are
-               hit; closed (the three walker cycles stay open under DR-4)
+               hit; closed (the three walker cycles are closed under DR-4)
 LW-3           ``make core-reset-tables`` passes 112 core resets in mid-traffic at
                LOOKAHEAD 2 and 3, in the cycle of a held write among others, with
                every table row read back against the model, and fails with lane
                reads allowed during the reset (``make core-reset-probe``); closed
+WD-1           ``make walk-drain`` runs four directed cases at LOOKAHEAD 2 and 3
+               against the model with a walk checker in every run; rule 1 holds
+               the walker six times at 3 (never at 2, listed with its reason), and
+               with rule 1 left out or its compare made strict the checker fails
+               (``make walk-drain-mutants``); the occupancies alone stay correct
+               with rule 1 left out, since the fetch comes after the last word is
+               written; closed
+WD-2, WD-3,    the directed cases never reach these rules at LOOKAHEAD 2 or 3, and
+WD-4           no bench run or workload at 2 to 6 does; with each rule left out
+               every run passes unchanged (``make walk-drain-mutants``). The rules
+               stay in as guards, and ``make walk-drain`` fails if one of them ever
+               holds the walker back; open, as no run shows the case
+WD-5           ``make lookahead-sweep`` gives 8.000 at 3 to 6 with the walker
+               charged no cycle; the cycle model's single scene gives 8.0006 with
+               16, 32 and 64 queue words; closed
 ============== ==================================================================

@@ -491,10 +491,19 @@ empty, the rules below keep it within the written words:
 4. A walk that finds no further written node does not end, even when the
    cube is closed.
 
-Once the queue is empty, the walker follows the loader as above. A node
-whose neighbours lie in its own first words is thus issued while the rest of
-the cube drains, and no node is issued before every word that it needs has
-been written.
+Once the queue is empty, the walker follows the loader as above, and no
+node is issued before every word that it needs has been written.
+
+In practice the walker comes to the buffer only in the last cycles of the
+drain. The queue drains into the older cube's buffer once that cube's last
+node has been fetched, and the walker must first walk the cube in between.
+By then most queued words are written, and the drain, which stalls only
+for the fetches and walker reads of that buffer, stays ahead of the walker.
+Rule 1 then holds a node for a cycle or two at ``LOOKAHEAD`` 3 and above,
+when slots are free. Rules 2 to 4 would act only if the walker found every
+written node while a word is still queued, which no bench run reaches, so
+they are kept as guards. At ``LOOKAHEAD`` 2 the walker's scan during the
+last cycles of the drain is what saves the cycles that section 10.2 counts.
 
 The queue is sized by the cycle model of section 10.1. Without it, a large
 cube, then a cube of two nodes, then a cube whose first node is local

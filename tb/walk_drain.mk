@@ -18,7 +18,7 @@ WALK_DRAIN_HOLD       := +occ_hold=37 +occ_hold_cycles=80
 WALK_DRAIN_RUNS       := $(foreach case,$(WALK_DRAIN_CASES),--plusargs "+cases=$(case)" \
                            --plusargs "+cases=$(case) $(WALK_DRAIN_HOLD)")
 
-.PHONY: walk-drain walk-drain-cases walk-drain-mutants
+.PHONY: walk-drain walk-drain-cases walk-drain-mutants walk-drain-judge-probe
 
 # ----------------------------------------------------------------------------
 # Directed cases
@@ -38,7 +38,9 @@ $(WALK_DRAIN_DIR)/lookahead_%/walk_drain_tb: design.json $(SIM_BENCH) $(SIM_RTL)
 	  tb/walk_drain_tb.sv tb/walk_drain_check.sv > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # Every occupancy must match the model and the checker must pass in every
-# run, and each rule must hold the walker back at least once at each size.
+# run. Rule 1 must hold the walker back at LOOKAHEAD 3. The other rules, and
+# rule 1 at 2, are listed as unreachable in tb/walk_drain.py, and a hit on
+# one of them fails the target, so that the listing is revisited.
 walk-drain: $(foreach slots,$(WALK_DRAIN_SLOTS),$(WALK_DRAIN_DIR)/lookahead_$(slots)/walk_drain_tb)
 	python3 model/make_walk_drain_cases.py --check
 	for slots in $(WALK_DRAIN_SLOTS); do \
@@ -165,3 +167,20 @@ walk-drain-mutants:
 	-$(MAKE) --no-print-directory -k -j4 $(WALK_DRAIN_MUTANT_RESULTS)
 	python3 tb/walk_drain.py table --root $(WALK_DRAIN_MUTANT_DIR) --slots $(WALK_DRAIN_SLOTS) \
 	  --mutants $(WALK_DRAIN_MUTANTS) --equivalent $(WALK_DRAIN_EQUIVALENT) --old-rule old_rule
+
+# ----------------------------------------------------------------------------
+# Judge on a bad input
+# ----------------------------------------------------------------------------
+
+# The results of LOOKAHEAD 3 with one hit of rule 2 written in, which the
+# judge must reject as a hit on a rule listed as unreachable.
+walk-drain-judge-probe: walk-drain
+	python3 -c "import json, sys; results = json.load(open(sys.argv[1])); \
+	  results[0]['rules']['2'] = 1; json.dump(results, open(sys.argv[2], 'w'))" \
+	  $(WALK_DRAIN_DIR)/lookahead_3/result.json $(WALK_DRAIN_DIR)/probe.json
+	if python3 tb/walk_drain.py judge --slots 3 --results $(WALK_DRAIN_DIR)/probe.json \
+	     > $(WALK_DRAIN_DIR)/probe.txt; then \
+	  echo "walk-drain-judge-probe: FAIL, the judge passed a hit on rule 2"; exit 1; \
+	fi
+	grep "^FAIL LOOKAHEAD 3: rule 2 is listed as unreachable" $(WALK_DRAIN_DIR)/probe.txt
+	@echo "walk-drain-judge-probe: PASS"

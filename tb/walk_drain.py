@@ -15,6 +15,20 @@ from run_bench import run_one  # noqa: E402
 
 RULES = (1, 2, 3, 4)
 
+# Rules that no run can reach, by LOOKAHEAD, with the reason. The queue
+# drains only after the walker has ended the older cube's walk, and the
+# walker must walk the cube in between before it comes to the draining
+# buffer. By then most queued words are written, and the drain, stalled
+# only by the fetches and walker reads of that buffer, stays ahead of it.
+BEHIND_DRAIN = ("the walker never finds every written node while a word is queued, "
+                "since it comes to the draining buffer late and the drain stays ahead")
+UNREACHABLE = {
+    (2, 1): "at two slots the second node of the cube in between waits for the older cube's "
+            "last slot, so the drain has ended when the walker comes to the buffer",
+    (2, 2): BEHIND_DRAIN, (2, 3): BEHIND_DRAIN, (2, 4): BEHIND_DRAIN,
+    (3, 2): BEHIND_DRAIN, (3, 3): BEHIND_DRAIN, (3, 4): BEHIND_DRAIN,
+}
+
 
 # ----------------------------------------------------------------------------
 # Runs of one build
@@ -88,7 +102,14 @@ def judge(options):
     for slots, counts in totals.items():
         print(f"WALK DRAIN RULES LOOKAHEAD {slots}: " + ", ".join(f"rule {r} {counts[r]}" for r in RULES))
         for rule in RULES:
-            if counts[rule] == 0:
+            reason = UNREACHABLE.get((slots, rule))
+            if reason and counts[rule] == 0:
+                print(f"LISTED LOOKAHEAD {slots}: rule {rule} never holds the walker back: {reason}")
+            elif reason:
+                print(f"FAIL LOOKAHEAD {slots}: rule {rule} is listed as unreachable but held the walker "
+                      f"back {counts[rule]} times")
+                failed = True
+            elif counts[rule] == 0:
                 print(f"FAIL LOOKAHEAD {slots}: rule {rule} never held the walker back")
                 failed = True
     print("walk-drain: " + ("FAIL" if failed else "PASS"))
@@ -140,9 +161,8 @@ def table(options):
         if mutant == "none":
             continue
         if mutant in options.equivalent:
-            print(f"{mutant:16s} equivalent: " + ("caught, so it is not equivalent" if caught else
-                                                  "the walker never finds every written node while a word is "
-                                                  "queued, so the term never acts"))
+            print(f"{mutant:16s} no change in any run (not proved equivalent): " +
+                  ("caught, so the listing is wrong" if caught else BEHIND_DRAIN))
             failed |= caught
         elif not caught:
             print(f"{mutant:16s} SURVIVED")
