@@ -3,9 +3,9 @@
 .. Trial synthesis at every window depth with the walk during the drain
 .. ============================================================================
 
-=============================================================
+==============================================================
 Run synth_lookahead_5: window depths 2 to 6, walk during drain
-=============================================================
+==============================================================
 
 1. Change
 =========
