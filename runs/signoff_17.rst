@@ -101,10 +101,39 @@ atlas gate enable hold, FF      61.4         79.3
 AXI divider gate hold, FF       100.2        83.9
 =============================== ============ ============
 
-``make window-paths`` gives the window's groups on this database with
-least setups of +31.5 ps (staged words) and +59.4 ps (slot words) at SS.
-The window's RTL did not change, and those paths moved with placement
-alone.
+``make window-paths`` gives the worst setup at SS and hold at FF into each
+group of lane macro pins, the lane macros' gate enables and the window's
+decision registers, listed below in ps against run signoff_15 (release
+1.3's database). The window's RTL did not change, so these paths moved with
+placement alone.
+
+=============================== ========== ========== ========== ==========
+Endpoint group                  SS, 15     SS, 17     FF, 15     FF, 17
+=============================== ========== ========== ========== ==========
+map read address                321.1      238.0      15.2       15.5
+map read enable                 386.9      307.2      26.8       35.8
+map write address               189.9      231.2      13.8       13.2
+map write enable                202.4      238.6      17.1       37.9
+map write data                  110.5      137.0      14.2       15.6
+map write mask                  148.6      147.3      12.6       18.3
+map gate enables                519.8      481.6      70.0       68.8
+probability read address        284.5      221.6      14.4       13.8
+probability read enable         294.9      224.6      14.6       16.3
+probability write address       300.3      258.0      16.6       16.9
+probability write enable        351.9      277.6      16.8       14.8
+probability write data          79.3       118.1      22.5       19.2
+probability write mask          152.5      79.6       34.1       71.9
+probability gate enables        550.8      486.8      57.3       55.8
+held write                      398.7      444.7      69.2       80.9
+held row and field              378.4      426.6      29.7       33.2
+held entry                      255.6      242.9      27.0       25.0
+map data not loaded             407.2      368.4      47.2       71.6
+probability in flight           301.1      277.8      45.8       48.8
+word held                       253.0      258.4      34.3       33.9
+slot words                      86.8       59.4       22.9       24.4
+slot entries                    155.7      136.9      30.9       35.2
+staged words                    48.5       31.5       20.5       33.7
+=============================== ========== ========== ========== ==========
 
 4. Not checked
 ==============
