@@ -433,6 +433,20 @@ def summary_row(case):
         case.flags)
 
 
+
+def store_case(path, text, check):
+    """Write a case file, or with check compare it; False if stale or missing."""
+    if check:
+        try:
+            with open(path) as handle:
+                return handle.read() == text
+        except FileNotFoundError:
+            return False
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+    return True
+
 def main():
     parser = argparse.ArgumentParser(
         description="Write the engine test cases as $readmemh files.")
@@ -450,17 +464,8 @@ def main():
         case = build(name)
         text = case_text(case)
         path = os.path.join(arguments.output_dir, name + ".mem")
-        if arguments.check:
-            try:
-                with open(path) as handle:
-                    if handle.read() != text:
-                        stale.append(path)
-            except FileNotFoundError:
-                stale.append(path)
-        else:
-            os.makedirs(arguments.output_dir, exist_ok=True)
-            with open(path, "w") as handle:
-                handle.write(text)
+        if not store_case(path, text, arguments.check):
+            stale.append(path)
         print(summary_row(case))
         if name.startswith("hazard"):
             hazard.append((name, hazard_counts(case.trace)))

@@ -143,17 +143,8 @@ def main():
         case = build(name)
         text = case_text(case)
         path = os.path.join(arguments.output_dir, name + ".mem")
-        if arguments.check:
-            try:
-                with open(path) as handle:
-                    if handle.read() != text:
-                        stale.append(path)
-            except FileNotFoundError:
-                stale.append(path)
-        else:
-            os.makedirs(arguments.output_dir, exist_ok=True)
-            with open(path, "w") as handle:
-                handle.write(text)
+        if not make_cases.store_case(path, text, arguments.check):
+            stale.append(path)
         print(make_cases.summary_row(case))
 
     for path in stale:

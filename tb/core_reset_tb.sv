@@ -306,12 +306,7 @@ module core_reset_tb #(
     $display("core reset test, LOOKAHEAD %0d, seed %0d, AXI clock on %s clk edges", LOOKAHEAD, seed,
              axi_phase_select != 0 ? "odd" : "even");
 
-    // Power-up reset, longer than the minimum so that the divider settles
-    repeat (16) @(posedge clk);
-    #(random_offset_ns());
-    rst_n      = 1'b1;
-    axil_rst_n = 1'b1;
-    repeat (8) @(posedge clk);
+    release_resets();
 
     foreach (cases[i]) run_case(cases[i]);
 

@@ -499,6 +499,19 @@
   endtask
 
   // ==========================================================================
+  // Power-up reset
+  // ==========================================================================
+
+  // Longer than the minimum, so that the divider settles
+  task automatic release_resets();
+    repeat (16) @(posedge clk);
+    #(random_offset_ns());
+    rst_n      = 1'b1;
+    axil_rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // ==========================================================================
   // Slice steps
   // ==========================================================================
 

@@ -97,11 +97,7 @@ module walk_drain_tb #(
     #1;
     $display("walk during the drain, LOOKAHEAD %0d, cases %s", LOOKAHEAD, list);
 
-    repeat (16) @(posedge clk);
-    #(random_offset_ns());
-    rst_n      = 1'b1;
-    axil_rst_n = 1'b1;
-    repeat (8) @(posedge clk);
+    release_resets();
 
     foreach (cases[i]) run_case(cases[i]);
 
