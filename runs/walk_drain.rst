@@ -40,8 +40,9 @@ LOOKAHEAD   Budget  Cycles per node   Latency   Cycles above budget
 No cycle was charged to the read ports, the write buffer, the bit window,
 the walker or idle input at any size. The target then failed only because
 ``sim_lookahead`` still stood in ``signoff/pending``, which the same commit
-removed. ``make lookahead-bench-all`` ran every bench run at 4, 5 and 6:
-34 of 36 passed, and ``small_large`` failed at 5 and 6 on the locked
+removed. ``make lookahead-bench-all`` ran every bench run at 4, 5 and 6, at
+commit cb8df38 and again at 3809e63 with the walk checker compiled in: 34
+of 36 passed each time, and ``small_large`` failed at 5 and 6 on the locked
 bench's four-entry queue check alone, as in release 1.3.
 
 The cycle model (specification, section 10.1) was changed so that a node of
@@ -120,7 +121,5 @@ in the RTL as guards (design review, WD-2 to WD-4).
 5. Not checked
 ==============
 
-No formal proof shows that rules 2 to 4 can never act. The sweep and bench
-runs at 4 to 6 were made before the walk checker was compiled into the
-sweep builds. The window model has no walker, and the cycle model has no
+No formal proof shows that rules 2 to 4 can never act. The window model has no walker, and the cycle model has no
 bank ports, so neither covers the drain's stalls.
