@@ -662,37 +662,39 @@ Target                    What it does
 13. Results
 ===========
 
-The closing run of release 1.3 is signoff_16 (``runs/signoff_16.rst``), one
-clean ``make signoff`` at commit 8fc31bd, with the window's reads in write
-cycles and the flow of release 1.2. Its results and those of release 1.2
-(run signoff_14) are listed below.
+The closing run of release 1.4 is signoff_18 (``runs/signoff_18.rst``), one
+clean ``make signoff`` at commit 9e44b56, with the walk during the drain
+and the flow of release 1.2. Its results and those of releases 1.2 and 1.3
+(runs signoff_14 and signoff_16) are listed below.
 
-============================================ ============== ==============
-Figure                                       signoff_14     signoff_16
-============================================ ============== ==============
-power, sustained workload at SS              67.80 mW       68.72 mW
-worst setup, func at SS                      +8.3 ps        +23.7 ps
-worst hold, func at FF and shift at FF       +10.5, +10.5   +8.6, +8.6 ps
-insertion delay, SS / FF                     306.6 / 187.3  295.0 / 185.3
-skew over flops and macro pins, SS / FF      46.8 / 25.2    38.1 / 27.0
-worst tree pin slew, SS / TT / FF            50.4/47.4/48.0 49.2/42.4/40.7
-hold buffers, share of cell area             4.45%          4.12%
-SLVT share of cells                          14.38%         14.26%
-utilization at the floorplan                 53.83%         54.67%
-static drop, worst rail                      0.55%          0.54%
-data pins over a Liberty limit               none           none
-farthest output driver from its pin          3.06 um        3.06 um
-cells and cell area, macros left out         53,546, 7,310  54,893, 7,570
-============================================ ============== ==============
+============================================ ============== ============== ==============
+Figure                                       signoff_14     signoff_16     signoff_18
+============================================ ============== ============== ==============
+power, sustained workload at SS              67.80 mW       68.72 mW       68.73 mW
+worst setup, func at SS                      +8.3 ps        +23.7 ps       +4.1 ps
+worst hold, func at FF and shift at FF       +10.5, +10.5   +8.6, +8.6 ps  +9.5, +8.1 ps
+insertion delay, SS / FF                     306.6 / 187.3  295.0 / 185.3  308.6 / 188.5
+skew over flops and macro pins, SS / FF      46.8 / 25.2    38.1 / 27.0    46.4 / 29.8
+worst tree pin slew, SS / TT / FF            50.4/47.4/48.0 49.2/42.4/40.7 46.6/41.4/40.5
+hold buffers, share of cell area             4.45%          4.12%          4.07%
+SLVT share of cells                          14.38%         14.26%         15.28%
+utilization at the floorplan                 53.83%         54.67%         54.41%
+static drop, worst rail                      0.55%          0.54%          0.54%
+data pins over a Liberty limit               none           none           none
+farthest output driver from its pin          3.06 um        3.06 um        3.06 um
+cells and cell area, macros left out         53,546, 7,310  54,893, 7,570  54,041, 7,593
+============================================ ============== ============== ==============
 
-The write buffers and copy paths of the window add 206 um2 of synthesized
-logic, so the floorplan's utilization exceeds the 53% of section 2 by 1.67
-points on the same outline, which the locked limits fix. Placement, routing
-and timing show no strain from it: global routing has no overflow and the
-router leaves no violation. The worst paths into the lane macros and the
-window's registers are given in ``runs/signoff_15.rst``, section 3, and
-every one keeps at least +48.5 ps of setup at SS and +12.6 ps of hold at
-FF.
+The write buffers and copy paths of the window (release 1.3) add 206 um2 of
+synthesized logic, so the floorplan's utilization exceeds the 53% of
+section 2 by 1.4 to 1.7 points on the same outline, which the locked limits
+fix. Placement, routing and timing show no strain from it: global routing
+has no overflow and the router leaves no violation. The worst paths into
+the lane macros and the window's registers are given in
+``runs/signoff_15.rst``, section 3, and those of the atlas in
+``runs/signoff_17.rst``, section 3. The walk during the drain leaves the
+worst setup path at +4.1 ps at SS, from the walker's buffer register
+through the end of a walk into the atlas summary.
 
 Timing rests on the macros' typical-only views with a 10% derate, so every
 figure is an estimate, and so does the power figure, which rests on the

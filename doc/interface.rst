@@ -780,8 +780,7 @@ cycles per node, sustained, LOOKAHEAD >= 3  8
 cycles per node, LOOKAHEAD = 2              9
 =========================================== ============
 
-At ``LOOKAHEAD`` = 2 the workload measures 9.000853 cycles per node, three
-cycles above the bound, all from one late issue of the walker
+At ``LOOKAHEAD`` = 2 the workload measures 9.000000 cycles per node
 (specification, section 10.2). The block is built at 3.
 
 The first depths of a slice that starts at the root hold fewer nodes than

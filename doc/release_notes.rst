@@ -348,3 +348,86 @@ reach. Seven drawn mutants survive the sign-off's bench runs, and the map
 request path of the window no longer acts in any bench run
 (``runs/write_cycles.rst``). The weaknesses listed in section 1.5 still
 stand.
+
+5. Release 1.4
+==============
+
+5.1 Contents
+------------
+
+Release 1.4 is the design of commit 9e44b56. Its atlas walker may start on
+a buffer while the word queue drains into it (*ocd_engine: Specification*,
+section 6.4), under four rules that keep it on written words. With release
+1.3's reads in write cycles, the workload at ``LOOKAHEAD`` 2 then takes
+9.000000 cycles per node, the requirements' nine, against 9.000853 in
+release 1.3, and the engine, built at 3, keeps 8.000. The RTL change lies
+in the walker of the atlas. A second bench runs four directed cases of the
+drain at ``LOOKAHEAD`` 2 and 3 with a checker that no node issues while a
+queued word lies at or below its limit word. The flow is that of release
+1.3. Run signoff_17, one ``make signoff`` at commit cb8df38 with the same
+design and flow, failed the sign-off's record group alone
+(``runs/signoff_17.rst``), and its database gave the sign-off record of
+this release (``--record``). The closing run is signoff_18
+(``runs/signoff_18.rst``), one ``make signoff FLOW_VARIANT=signoff18
+FLOW_CORES=12`` from a clean clone of commit 9e44b56.
+
+5.2 Sign-off verdict
+--------------------
+
+The closing run's ``make signoff`` passed every step: the sign-off command
+gave the verdict below, and the project's checks, the scan flush, the
+four-state check and the hand-off read-back passed. Its layout is bit for
+bit that of run signoff_17.
+
+.. code-block:: text
+
+   SIGNOFF PASS ocd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+5.3 Figures
+-----------
+
+The figures of the closing run against the targets are given below, with
+release 1.3's for comparison. Timing rests on the macros' typical-only
+views with a 10% derate, and the power on their typical views and clock-pin
+energy.
+
+================================================ ==================== ============================== ========
+Target                                           Limit                signoff_18 (signoff_16)        Status
+================================================ ==================== ============================== ========
+cycles per node, workload at ``LOOKAHEAD`` 2     9 (requirements)     9.000000 (9.000853)            met
+cycles per node, workload at 3 to 6              8.0                  8.000 (8.000)                  met
+latency, at 2 to 6                               18 cycles            18 (18)                        met
+power, sustained workload at SS                  80 mW                68.7 mW (68.7 mW)              met
+cells at ``LOOKAHEAD`` 3, nearest 50,000         about 50,000         52,056 (54,283)                met
+setup, every mode and corner                     no negative slack    +4.1 ps (+23.7 ps)             met
+hold, every mode and corner                      no negative slack    +8.1 ps (+8.6 ps)              met
+insertion delay, SS / FF                         350 ps               308.6 / 188.5 ps               met
+skew with macro pins, SS / FF                    80 ps                46.4 / 29.8 ps                 met
+clock tree pin slew, SS / TT / FF                60 ps                46.6 / 41.4 / 40.5 ps          met
+hold buffers                                     under 10%            4.07% (4.12%)                  met
+SLVT share                                       25%                  15.28% (14.26%)                met
+utilization at the start                         53%                  54.41% (54.67%)                missed
+outline                                          27,434 um2           27,434 um2                     met
+static IR drop, VDD / VSS                        3%                   0.54% / 0.52%                  met
+DRC and LVS                                      clean                clean                          met
+scan flush, 8 chains                             no miss              no miss                        met
+coverage, lines / branches                       90%                  99.47% / 98.72%                met
+mutants, all / control                           26 of 30, 14 of 20   26 of 30, 17 of 20             met
+output driver to its pin                         5 um                 3.06 um                        met
+hand-off read-back                               1 ps                 0.26 ps clock to output        met
+================================================ ==================== ============================== ========
+
+5.4 Open items
+--------------
+
+Three rows stand in ``signoff/pending``. ``utilization``: the floorplan's
+utilization is 54.41% on the locked outline, from the logic that release
+1.3 added. ``bench_lookahead_5_6``: the ``small_large`` run fails at
+``LOOKAHEAD`` 5 and 6 on a locked bench's four-entry queue check alone.
+``hazard_coverage_seed5``: the locked coverage run of seed 5 misses two rare
+forwarding bins that other seeds reach. The walker's drain rules 2 to 4 act
+in no bench run and are kept as guards (*ocd_engine: Design Review*, WD-2
+to WD-4). The setup margin fell from +23.7 to +4.1 ps, on a path from the
+walker's buffer register into the atlas summary. The seven drawn mutants
+that survive the sign-off's bench runs are those of release 1.3, and the
+weaknesses listed in section 1.5 still stand.

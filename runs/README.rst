@@ -57,6 +57,7 @@ signoff_15        GDS        23.7       0.0          8.6      0          0     7
 signoff_16        GDS        23.7       0.0          8.6      0          0     7,570      54,893   55.7%  72 min
 synth_lookahead_5 synthesis  --         --           --       --         --    6,540      52,056   --     14 min
 signoff_17        GDS        4.1        0.0          8.1      0          0     7,593      54,041   55.8%  73 min
+signoff_18        GDS        4.1        0.0          8.1      0          0     7,593      54,041   55.8%  73 min
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2). In the placement
@@ -90,6 +91,8 @@ its sign-off record and the utilization row, with the same results.
 Run synth_lookahead_5 gives the count at ``LOOKAHEAD`` 3 of run
 signoff_17's own synthesis. Run signoff_17, the walk during the drain,
 failed only the sign-off's record group, whose figures it then re-recorded.
+Run signoff_18, the closing run of release 1.4, repeated it at the commit
+with that record, bit for bit, and passed.
 
 2. Continuous integration
 =========================

@@ -10,29 +10,30 @@ OpenROAD-flow-scripts and the project's own Tcl hooks. The clock enters at
 the southwest corner and is balanced across 7,200 flops and 40 macro clock
 pins.
 
-![Routed design of run signoff_16: macros in grey, cells colored by unit, the clock tree above its leaves](runs/signoff_16.png)
+![Routed design of run signoff_18: macros in grey, cells colored by unit, the clock tree above its leaves](runs/signoff_18.png)
 
-Release 1.3 is the design of commit 8fc31bd, built by run signoff_16, one
-`make signoff` from a clean clone of that commit on 12 threads. Its lanes
-read in their write cycles, which takes the workload at LOOKAHEAD 2 from
-9.5006 to 9.000853 cycles per node. Timing, the clock tree, power, IR drop,
+Release 1.4 is the design of commit 9e44b56, built by run signoff_18, one
+`make signoff` from a clean clone of that commit on 12 threads. Its atlas
+walker may start on a buffer while the word queue drains into it, which,
+with release 1.3's reads in write cycles, takes the workload at LOOKAHEAD 2
+to 9.000000 cycles per node (9.000853 in release 1.3, 9.5006 in release
+1.2), the requirements' nine. Timing, the clock tree, power, IR drop,
 throughput at LOOKAHEAD 3, the outline, coverage, mutants, the output
 drivers and the read-back keep their release 1.2 targets, while the
-floorplan's utilization rises above its 53%. The run's sign-off step gives
+floorplan's utilization stays above its 53%. The run's sign-off step gives
 SIGNOFF PASS, and every other step of `make signoff` passes: the project's
 own checks (the utilization miss accepted as listed), the scan flush, the
-four-state check and the read-back of the hand-off views. Four items stay
-open in
-`signoff/pending`, as listed below: the nine-cycle figure at LOOKAHEAD 2
-(three cycles over, from the walker), the floorplan's utilization (54.67%
-against 53% on the locked outline), every bench run at LOOKAHEAD 5 and 6
-(a locked bench's queue check), and the locked seed-5 coverage run. `git
-checkout 1e455e8 && make signoff` rebuilds release 1.2, and `git checkout
-90c0251 && make signoff` release 1.1.
+four-state check and the read-back of the hand-off views. Three items stay
+open in `signoff/pending`, as listed below: the floorplan's utilization
+(54.41% against 53% on the locked outline), every bench run at LOOKAHEAD 5
+and 6 (a locked bench's queue check), and the locked seed-5 coverage run.
+`git checkout 8fc31bd && make signoff` rebuilds release 1.3, `git checkout
+1e455e8 && make signoff` release 1.2, and `git checkout 90c0251 && make
+signoff` release 1.1.
 
 ## Targets and results
 
-Every figure below comes from run signoff_16 at commit 8fc31bd, unless the
+Every figure below comes from run signoff_18 at commit 9e44b56, unless the
 row names another. Timing rests on the macros' typical-only views with a
 10% derate, so it is an estimate. Setup and hold are the sign-off
 command's, in modes func and shift at SS, TT and FF, with extracted
@@ -40,38 +41,43 @@ parasitics and 5% OCV.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells, LOOKAHEAD set nearest 50,000 within 3 to 6 | about 50,000 | 54,283 at LOOKAHEAD 3 (53,369 in release 1.2); 46,704 at 2, 58,856 at 4, with macros | signoff_16, synth_lookahead_4 | met |
-| Cycles per node, sustained workload at LOOKAHEAD 3 | 8.0 | 8.000 (8.000 at 4, 5 and 6) | signoff_16 (bench `test=workload`), `make lookahead-sweep` | met |
-| Cycles per node at LOOKAHEAD 2 | 9 (requirements) | 9.000853 (9.5006 in release 1.2); the three cycles above nine come from one late issue of the walker | `make lookahead-sweep` | missed, pending |
-| Latency from handshake or cube close | 18 cycles | 18 at every LOOKAHEAD from 2 to 6 | signoff_16 (bench), `make lookahead-sweep` | met |
-| Power, sustained workload at SS, 1.5 mW per macro added | at most 80 mW (release 1.2) | 68.7 mW (67.8 mW in release 1.2); an estimate on the macros' typical views and clock-pin energy | signoff_16 | met |
-| Setup, every mode and corner | no negative slack | +23.7 ps (func, SS) | signoff_16 | met |
-| Hold, every mode and corner | no negative slack | +8.6 ps (func and shift, FF) | signoff_16 | met |
-| Insertion delay, port to every flop and macro pin, through the gates | at most 350 ps | 295.0 ps SS, 185.3 ps FF | signoff_16 (`make checks`) | met |
-| Tree built for (plan) | at most 310 ps at SS | 295.0 ps at the latest sink | signoff_16 (`make checks`) | met |
-| Skew with macro clock pins | at most 80 ps | 38.1 ps SS, 27.0 ps FF | signoff_16 (`make checks`) | met |
-| Port registers from their clock's mean | within 30 ps | 15.7 ps | signoff_16 (`make checks`) | met |
-| Macro clock pins placed by their own path slacks (plan) | within the skew limit | 13.1 ps before to 18.0 ps after the registers' mean at SS; least macro input setup +29.4 ps (SS), hold +12.6 ps (FF) | signoff_16 (`make checks`), signoff_15 (`make macro-slacks`) | met |
-| Clock slew at every tree pin, gates and gated pins included, each corner and mode | 60 ps (SDC) | 49.2 ps SS, 42.4 ps TT, 40.7 ps FF | signoff_16 (`make checks`) | met |
-| Data slew and capacitance, Liberty | no pin over | none | signoff_16 | met |
-| Hold buffers | under 10% of cell area | 4.12% | signoff_16 (`make checks`) | met |
-| SLVT share of cells | at most 25% | 14.26% | signoff_16 (`make checks`) | met |
-| Utilization at the start | 53% | 54.67% at the floorplan (53.83% in release 1.2), on the outline fixed at RTL freeze | signoff_16 (`make checks`) | missed, pending |
-| Outline | 27,434 um2 (locked) | 181.440 x 151.200 um | signoff_16 | met |
-| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 0.54% VDD, 0.52% VSS | signoff_16 | met |
-| Layers: signals on M1 to M7, power on M8 and M9 | M8 and M9 for power | signals on M2 to M7, power straps on M9 only | signoff_16 (sign-off routing and grid), `make place-check` | met |
-| Global-route overflow | 0 | 0 | signoff_16 | met |
-| DRC and LVS (sign-off command) | none | none | signoff_16 | met |
-| Scan flush of 8 chains | no miss | no miss | signoff_16 (`make scan-flush`) | met |
-| Shift hold at the core to AXI chain hops, FF | 10 ps or a lockup latch | 8 hops, none under 10 ps | signoff_16 (`make checks`) | met |
-| Four-state reset check | no unknown output | none | signoff_16 (`make xcheck`) | met |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; hand mutants of the changed window logic: 10 of 12 caught, the other 2 change no behaviour (`make window-mutants`) | signoff_16 | met |
-| RTL line and branch coverage | 90% | 99.47%, 98.72% | signoff_16 | met |
+| Cells, LOOKAHEAD set nearest 50,000 within 3 to 6 | about 50,000 | 52,056 at LOOKAHEAD 3 (54,283 in release 1.3, 53,369 in release 1.2); 50,271 at 2, 57,470 at 4, with macros | signoff_18, synth_lookahead_5 | met |
+| Cycles per node, sustained workload at LOOKAHEAD 3 | 8.0 | 8.000 (8.000 at 4, 5 and 6) | signoff_18 (bench `test=workload`), `make lookahead-sweep` | met |
+| Cycles per node at LOOKAHEAD 2 | 9 (requirements) | 9.000000 (9.000853 in release 1.3, 9.5006 in release 1.2), no cycle above nine by any cause | `make lookahead-sweep` | met |
+| Latency from handshake or cube close | 18 cycles | 18 at every LOOKAHEAD from 2 to 6 | signoff_18 (bench), `make lookahead-sweep` | met |
+| Power, sustained workload at SS, 1.5 mW per macro added | at most 80 mW (release 1.2) | 68.7 mW (67.8 mW in release 1.2); an estimate on the macros' typical views and clock-pin energy | signoff_18 | met |
+| Setup, every mode and corner | no negative slack | +4.1 ps (func, SS; +23.7 ps in release 1.3) | signoff_18 | met |
+| Hold, every mode and corner | no negative slack | +8.1 ps (shift, FF) | signoff_18 | met |
+| Insertion delay, port to every flop and macro pin, through the gates | at most 350 ps | 308.6 ps SS, 188.5 ps FF | signoff_18 (`make checks`) | met |
+| Tree built for (plan) | at most 310 ps at SS | 308.6 ps at the latest sink | signoff_18 (`make checks`) | met |
+| Skew with macro clock pins | at most 80 ps | 46.4 ps SS, 29.8 ps FF | signoff_18 (`make checks`) | met |
+| Port registers from their clock's mean | within 30 ps | 13.7 ps | signoff_18 (`make checks`) | met |
+| Macro clock pins placed by their own path slacks (plan) | within the skew limit | 13.0 ps before to 19.3 ps after the registers' mean at SS; least macro input setup +7.1 ps (SS), hold +13.2 ps (FF) | signoff_18 (`make checks`), signoff_17 (`make macro-slacks`) | met |
+| Clock slew at every tree pin, gates and gated pins included, each corner and mode | 60 ps (SDC) | 46.6 ps SS, 41.4 ps TT, 40.5 ps FF | signoff_18 (`make checks`) | met |
+| Data slew and capacitance, Liberty | no pin over | none | signoff_18 | met |
+| Hold buffers | under 10% of cell area | 4.07% | signoff_18 (`make checks`) | met |
+| SLVT share of cells | at most 25% | 15.28% | signoff_18 (`make checks`) | met |
+| Utilization at the start | 53% | 54.41% at the floorplan (54.67% in release 1.3, 53.83% in release 1.2), on the outline fixed at RTL freeze | signoff_18 (`make checks`) | missed, pending |
+| Outline | 27,434 um2 (locked) | 181.440 x 151.200 um | signoff_18 | met |
+| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 0.54% VDD, 0.52% VSS | signoff_18 | met |
+| Layers: signals on M1 to M7, power on M8 and M9 | M8 and M9 for power | signals on M2 to M7, power straps on M9 only | signoff_18 (sign-off routing and grid), `make place-check` | met |
+| Global-route overflow | 0 | 0 | signoff_18 | met |
+| DRC and LVS (sign-off command) | none | none | signoff_18 | met |
+| Scan flush of 8 chains | no miss | no miss | signoff_18 (`make scan-flush`) | met |
+| Shift hold at the core to AXI chain hops, FF | 10 ps or a lockup latch | 8 hops, none under 10 ps | signoff_18 (`make checks`) | met |
+| Four-state reset check | no unknown output | none | signoff_18 (`make xcheck`) | met |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; hand mutants of the window's reads in write cycles: 10 of 12 caught, the other 2 change no behaviour (`make window-mutants`); of the walker's drain rules: 3 of 6 caught, the other 3 change no behaviour in any run (`make walk-drain-mutants`) | signoff_18 | met |
+| RTL line and branch coverage | 90% | 99.47%, 98.72% | signoff_18 | met |
 | Window model check | no error | no error at two and three slots, 3,350,450 and 8,395,311 states | `make model` | met |
-| Output driver to its pin | at most 5 um | 3.06 um (`axil_rdata[0]`), none over | signoff_16 (`make check-port-drivers`) | met |
-| Hand-off read-back, Liberty against the flat block | within 1 ps | setup and hold 0.01 ps; clock to output +0.30 ps (SS and FF) | signoff_16 (`make handoff`) | met |
+| Output driver to its pin | at most 5 um | 3.06 um (`axil_rdata[0]`), none over | signoff_18 (`make check-port-drivers`) | met |
+| Hand-off read-back, Liberty against the flat block | within 1 ps | setup and hold 0.01 ps; clock to output +0.26 ps (SS and FF) | signoff_18 (`make handoff`) | met |
 
 ## Closed and open
+
+Closed in release 1.4, each by the run or test named:
+
+- Nine cycles per node at LOOKAHEAD 2 (the former `sim_lookahead` row): the atlas walker may start on a buffer while the word queue drains into it, under four rules that keep it on written words (*ocd_engine: Specification*, section 6.4). `make lookahead-sweep` gives 9.000000 cycles per node at LOOKAHEAD 2 (9.000853 in release 1.3, 9.5006 in release 1.2), 8.000 at 3 to 6 and 18 cycles of latency at each, with no cycle above the budget by any cause.
+- Checks of the change: four directed cases in a second bench at LOOKAHEAD 2 and 3 against the model, with a walk checker that fails if a node issues while a queued word lies at or below its limit word (`make walk-drain`, also compiled into the sweep builds), and mutants of the change (`make walk-drain-mutants`). The review rows WD-1 and WD-5 are closed by them (*ocd_engine: Design Review*, section 8).
 
 Closed in release 1.3, each by the run or test named:
 
@@ -96,12 +102,11 @@ Closed in release 1.0: static IR drop (the macro grid), data slew (RV-4), the AX
 
 Open, in `signoff/pending` with its figure and cause:
 
-- `sim_lookahead`: 9.000853 cycles per node at LOOKAHEAD 2 against the requirements' nine. The three cycles come from one late issue of the walker at a cube change of depth 8, with the node port offering nodes: the walker stays idle on a buffer until the word queue has drained into it (specification, section 6.4), although that node's words were already written. At two slots no later node can make them up. The one attempt made is the reads in write cycles; a walker that scans during the drain would change the plan's walk rule and was not built.
-- `utilization`: 54.67% at the floorplan against 53% within 1 point, on the outline that the locked limits fix, after the window's write buffers and copy paths added 206 um2 of synthesized logic. No attempt was made to recover the area.
+- `utilization`: 54.41% at the floorplan against 53% within 1 point (54.67% in release 1.3), on the outline that the locked limits fix, after the window's write buffers and copy paths of release 1.3 added 206 um2 of synthesized logic. No attempt was made to recover the area. The requirements give 53% as the starting utilization from which the outline was fixed at RTL freeze, and the outline is unchanged.
 - `bench_lookahead_5_6`: every bench run passes at LOOKAHEAD 2, 3 and 4, and at 5 and 6 all but `small_large`, which checks a four-entry output queue in a locked bench while the queue holds LOOKAHEAD entries above 4 (`make lookahead-bench-all`).
 - `hazard_coverage_seed5`: the locked coverage run of seed 5 misses two rare bins of read data at distance 2, which other seeds reach; `make hazard-coverage-seeds` judges seeds 5 and 1 together and passes.
 
-Weaknesses that stand without a row: the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); seven drawn mutants survive the sign-off's bench runs (`runs/write_cycles.rst`, section 6): a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read; a gate's test enable, lane 0's `map_pending` inverted, lane 1's `map_pending` without its reset and lane 0's `prob_pending` stuck at 1, which only open a macro clock gate in more cycles; the load condition of lane 7's held entry index, whose value is the same in the cycle before the write; and the reset term of lane 4's map request, which only the core reset bench catches; since every map read is now issued at its patterns' arrival, the map request path of the window (`map_wait` and its grant) never acts in any bench run, and the two window hand mutants in it change no behaviour; of the three reset terms on the lane read enables, only the one on arriving patterns can be observed; the window model has no resets, so the reset rule rests on the core reset bench; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read in release 1.2, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; `make gate-activity` judges the atlas gates' bound on the workload and reset runs only, since the hazards and small_large runs open them up to 8.1 times per access; no check of a gated register group's reset was written, because no group is gated; the gate search is written twice, in `flow/gate_place.tcl` and `flow/cts_prepare.tcl`; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
+Weaknesses that stand without a row: the walker's drain rules 2 to 4 never act in any bench run and stay in as guards, and rule 1 acts only in the directed cases at LOOKAHEAD 3 with the output held, where only the walk checker sees it left out (*ocd_engine: Design Review*, WD-1 to WD-4); the worst setup path, +4.1 ps at SS, runs from the walker's buffer register into the atlas summary; the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); seven drawn mutants survive the sign-off's bench runs (`runs/write_cycles.rst`, section 6): a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read; a gate's test enable, lane 0's `map_pending` inverted, lane 1's `map_pending` without its reset and lane 0's `prob_pending` stuck at 1, which only open a macro clock gate in more cycles; the load condition of lane 7's held entry index, whose value is the same in the cycle before the write; and the reset term of lane 4's map request, which only the core reset bench catches; since every map read is now issued at its patterns' arrival, the map request path of the window (`map_wait` and its grant) never acts in any bench run, and the two window hand mutants in it change no behaviour; of the three reset terms on the lane read enables, only the one on arriving patterns can be observed; the window model has no resets, so the reset rule rests on the core reset bench; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read in release 1.2, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; `make gate-activity` judges the atlas gates' bound on the workload and reset runs only, since the hazards and small_large runs open them up to 8.1 times per access; no check of a gated register group's reset was written, because no group is gated; the gate search is written twice, in `flow/gate_place.tcl` and `flow/cts_prepare.tcl`; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
 
 ## Tools
 
@@ -117,17 +122,19 @@ The test command is `make test`. It runs the model's unit tests, every
 testbench run, the forwarding and one-node list coverage, the four-state
 reset check, the macro gate checks, the checks of reads in write cycles
 (the LOOKAHEAD sweep, their coverage, the core reset bench and the read
-check's probe), and checks that the committed test cases match their
+check's probe), the walk during the queue drain (its directed cases, checker
+and mutants), and checks that the committed test cases match their
 generator.
 
 | Target | What it does |
 |---|---|
-| `make test` | model tests, bench runs, forwarding and list coverage, four-state reset check, gate checks, checks of reads in write cycles, test cases |
+| `make test` | model tests, bench runs, forwarding and list coverage, four-state reset check, gate checks, checks of reads in write cycles and of the walk during the drain, test cases |
 | `make model` | Murphi model check of the lookahead window at two and three slots (outside CI) |
 | `make lookahead-sweep` | workload at every LOOKAHEAD from 2 to 6 and every bench run at 2 and 3, with the cycles above the budget by cause |
 | `make lookahead-bench-all` | every bench run at LOOKAHEAD 4, 5 and 6 (outside CI) |
 | `make write-cycle-coverage`, `make core-reset-tables` | coverage of reads in write cycles; core resets in mid-traffic with the tables read back |
 | `make window-mutants` | hand mutants of the window's reads in write cycles (outside CI) |
+| `make walk-drain`, `make walk-drain-mutants` | directed cases of the walk during the queue drain at LOOKAHEAD 2 and 3, with the walk checker and the rule counts; mutants of the walker's drain rules |
 | `make window-paths`, `make gate-slacks`, `make macro-slacks` | worst paths into the lane macros and the window's registers, gate enable slacks, macro path slacks (reports) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make sim` | every bench run of `design.json` in Verilator |
@@ -150,8 +157,7 @@ then the command with `--only lock,design,bench,mutants,coverage`, then
 
 The checks below cover what `signoff` does not measure. Each was seen to
 fail on a bad input. A check whose item is listed in `signoff/pending`
-(utilization, the nine cycles at LOOKAHEAD 2, the locked seed-5 coverage
-run) accepts that miss only while the row stands, and fails once the item
+(utilization, the locked seed-5 coverage run) accepts that miss only while the row stands, and fails once the item
 passes with the row still there.
 
 | Check | Script |
@@ -171,6 +177,7 @@ passes with the row still there.
 | No data of a read that met a write of its row is used | `rtl/read_write_check.sv` (`make read-write-probe`) |
 | Coverage of reads in write cycles and of the held write | `tb/write_cycle_coverage.sv`, `tb/write_cycle_report.py` |
 | Tables after a core reset in mid-traffic | `tb/core_reset_tb.sv`, `tb/core_reset_check.py` |
+| No node issues while a queued word lies at or below its limit word; drain rule counts | `tb/walk_drain_check.sv`, `tb/walk_drain.py` (`make walk-drain`, `make walk-drain-judge-probe`) |
 | Forwarding coverage over two seeds | `tb/hazard_seeds.py` (`make hazard-coverage-seeds`) |
 
 ## Documents
@@ -186,12 +193,20 @@ findings and their tests; `doc/release_notes.rst` records each release;
 
 ## Releases
 
+Release 1.4 is the design of commit 9e44b56, built by run signoff_18
+(`runs/signoff_18.rst`), one clean `make signoff` at that commit on 12
+threads, whose every step passed, with the sign-off command's verdict
+`SIGNOFF PASS ocd_engine: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults`. The lock is checked in CI and in the release
+verdict, since the run's clone has no locked copy beside it. Run
+signoff_17, the same design at commit cb8df38, failed only the record
+group, from whose database the record of commit 9e44b56 was written.
+
 Release 1.3 is the design of commit 8fc31bd, built by run signoff_16
 (`runs/signoff_16.rst`), one clean `make signoff` at that commit on 12
 threads, whose every step passed, with the sign-off command's verdict
 `SIGNOFF PASS ocd_engine: 28 passed; not applicable: lock, frozen, antenna,
-rebuilt, levels, faults`. The lock is checked in CI and in the release
-verdict, since the run's clone has no locked copy beside it.
+rebuilt, levels, faults`.
 
 - `signoff run signoff/ocd_engine.toml --release` on signoff_16's database,
   at commit c34c5f0, which holds this release's records: `SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
