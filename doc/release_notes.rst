@@ -383,6 +383,14 @@ bit that of run signoff_17.
 
    SIGNOFF PASS ocd_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+``signoff run signoff/ocd_engine.toml --release`` on the closing run's
+database, at commit 7843de5, which holds this release's records, gave the
+verdict below. The lock check passed in it.
+
+.. code-block:: text
+
+   SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 5.3 Figures
 -----------
 

@@ -202,6 +202,9 @@ verdict, since the run's clone has no locked copy beside it. Run
 signoff_17, the same design at commit cb8df38, failed only the record
 group, from whose database the record of commit 9e44b56 was written.
 
+- `signoff run signoff/ocd_engine.toml --release` on signoff_18's database,
+  at commit 7843de5, which holds this release's records: `SIGNOFF PASS ocd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+
 Release 1.3 is the design of commit 8fc31bd, built by run signoff_16
 (`runs/signoff_16.rst`), one clean `make signoff` at that commit on 12
 threads, whose every step passed, with the sign-off command's verdict
