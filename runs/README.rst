@@ -106,7 +106,10 @@ beside two flow runs, with the floorplan check's M7 item accepted as the
 listed miss ``floorplan_layers``, and again at commit 8fb1d30 in 11.7
 minutes on an otherwise idle machine. With the grid of M9 straps only,
 it passed on a clean clone of commit 8a110e2 in 11.4 minutes beside a
-flow run, the floorplan check passing every item.
+flow run, the floorplan check passing every item. With the checks of
+releases 1.3 and 1.4 in ``make test``, it passed on clean clones of commits
+688d886 and 7843de5 in 25.8 and 25.7 minutes beside a flow run or a
+sign-off run.
 
 The clock tree probes on signoff_2's placement, which led to the tree
 step of signoff_3, are recorded in ``cts_probes.rst``. The AXI branch built
