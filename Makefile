@@ -12,8 +12,8 @@ help:
 	@echo "         walk-drain walk-drain-mutants gds checks scan-flush handoff signoff"
 
 # Test command of the README and of CI
-test: model-test sim hazard-coverage-listed list-coverage xcheck gate-check-probe gate-activity \
-	gate-activity-probe read-write-probe lookahead-sweep write-cycle-coverage write-cycle-coverage-probe \
+test: model-test sim hazard-coverage-listed hazard-coverage-listed-probe list-coverage xcheck gate-check-probe \
+	gate-activity gate-activity-probe read-write-probe lookahead-sweep write-cycle-coverage write-cycle-coverage-probe \
 	core-reset-tables core-reset-probe walk-drain walk-drain-judge-probe walk-drain-mutants
 	python3 model/make_cases.py --check
 

@@ -536,6 +536,7 @@ utilization at the floorplan    54.41% against 53% within 1 point, on the
                                 locked outline
 bench runs at ``LOOKAHEAD`` 5   one run's output queue check, in a locked
 and 6                           bench, expects four entries
-seed-5 coverage run             two rare forwarding bins, reached by other
-                                seeds
+seed-5 coverage run             only the two empty bins of read data at
+                                distance 2 (rule 1 in lane 1, rule 2 in lane
+                                3), which other seeds reach
 =============================== ================================================

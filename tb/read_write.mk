@@ -9,8 +9,10 @@ READ_WRITE_PROBE_PIN := u_prob_check.unknown_data_unused
 
 HAZARD_SEEDS     := 5 1
 HAZARD_SEEDS_DIR := $(SIM_DIR)/coverage/seeds
+HAZARD_ROW       := hazard_coverage_seed5
+HAZARD_PROBE_DIR := $(SIM_DIR)/coverage/listed_probe
 
-.PHONY: read-write-probe hazard-coverage-seeds hazard-coverage-listed
+.PHONY: read-write-probe hazard-coverage-seeds hazard-coverage-listed hazard-coverage-listed-probe
 
 # ----------------------------------------------------------------------------
 # Probe on a broken forwarding rule
@@ -53,21 +55,22 @@ hazard-coverage-seeds: $(SIM_DIR)/coverage/ocd_tb
 	python3 tb/hazard_seeds.py $(foreach seed,$(HAZARD_SEEDS),"$(HAZARD_SEEDS_DIR)/test=coverage,seed=$(seed).log")
 
 # The locked target hazard-coverage judges seed 5 alone. Its miss is
-# accepted only while signoff/pending lists it, and only when every other
-# part of its log is clean.
+# accepted only while signoff/pending lists it, only when the empty bins of
+# its log are exactly those that the pending row names, and only when every
+# other part of the log is clean.
 hazard-coverage-listed: hazard-coverage-seeds
 	@if $(MAKE) --no-print-directory hazard-coverage > $(SIM_DIR)/coverage/hazard_coverage.log 2>&1; then \
 	  tail -8 $(SIM_DIR)/coverage/hazard_coverage.log; \
-	  if grep -q "^hazard_coverage_seed5 " signoff/pending; then \
+	  if grep -q "^$(HAZARD_ROW) " signoff/pending; then \
 	    echo "hazard-coverage-listed: FAIL, hazard-coverage passes, so its pending row must go"; exit 1; \
 	  fi; \
 	else \
 	  log="$(SIM_DIR)/coverage/logs/test=coverage,seed=5.log"; \
-	  grep -h "^Empty reachable bins\|^Hits outside" $$log; \
-	  grep -q "^hazard_coverage_seed5 " signoff/pending || \
+	  grep -q "^$(HAZARD_ROW) " signoff/pending || \
 	    { echo "hazard-coverage-listed: FAIL, hazard-coverage fails and has no pending row"; exit 1; }; \
-	  grep -q "forwarding coverage has [0-9]* empty reachable bins and 0 faulty hits" $$log || \
-	    { echo "hazard-coverage-listed: FAIL, hazard-coverage failed for another reason"; tail -20 $(SIM_DIR)/coverage/hazard_coverage.log; exit 1; }; \
+	  python3 tb/hazard_listed.py $$log --row $(HAZARD_ROW) || \
+	    { echo "hazard-coverage-listed: FAIL, hazard-coverage failed otherwise than its pending row allows"; \
+	      tail -20 $(SIM_DIR)/coverage/hazard_coverage.log; exit 1; }; \
 	  python3 tb/run_bench.py $(SIM_DIR)/coverage/ocd_tb --logs $(SIM_DIR)/coverage/bench > /dev/null || true; \
 	  awk '/^MODEL CASE/ { hits[$$3] += $$4 } \
 	       END { for (c = 1; c <= 6; c++) { printf "model-check case %d: %d hits in the bench runs\n", c, hits[c]; \
@@ -75,3 +78,24 @@ hazard-coverage-listed: hazard-coverage-seeds
 	             exit failed }' $(SIM_DIR)/coverage/bench/*.log || exit 1; \
 	  echo "hazard-coverage-listed: hazard-coverage fails on seed 5 alone, listed in signoff/pending"; \
 	fi
+
+# A copy of a seed-5 log gets a third empty bin, rule 1 on a slot at
+# distance 1 in lane 0, with its totals raised to match. The real log must
+# pass and the copy must fail on that bin.
+hazard-coverage-listed-probe: $(SIM_DIR)/coverage/ocd_tb
+	rm -rf $(HAZARD_PROBE_DIR)
+	python3 tb/run_bench.py $< --logs $(HAZARD_PROBE_DIR) --plusargs "+test=coverage +seed=5" > /dev/null || true
+	python3 tb/hazard_listed.py "$(HAZARD_PROBE_DIR)/test=coverage,seed=5.log" --row $(HAZARD_ROW)
+	python3 -c "import re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  text, rows = re.subn(r'(?m)^( +1 +slot +1 +)[1-9][0-9]*', lambda match: match[1] + '0', text); \
+	  text, totals = re.subn(r'(?m)^(Empty reachable bins: |.*forwarding coverage has )(\d+)', \
+	                         lambda match: match[1] + str(int(match[2]) + 1), text); \
+	  open(sys.argv[2], 'w').write(text); \
+	  sys.exit(0 if (rows, totals) == (1, 2) else 'hazard-coverage-listed-probe: the bin or the totals were not found')" \
+	  "$(HAZARD_PROBE_DIR)/test=coverage,seed=5.log" $(HAZARD_PROBE_DIR)/third_bin.log
+	if python3 tb/hazard_listed.py $(HAZARD_PROBE_DIR)/third_bin.log --row $(HAZARD_ROW) > $(HAZARD_PROBE_DIR)/probe.txt; then \
+	  cat $(HAZARD_PROBE_DIR)/probe.txt; echo "hazard-coverage-listed-probe: FAIL, a third empty bin was accepted"; exit 1; \
+	fi
+	grep "^hazard_listed: FAIL, rule 1 slot distance 1 lane 0 is empty and not listed" $(HAZARD_PROBE_DIR)/probe.txt
+	@echo "hazard-coverage-listed-probe: PASS"

@@ -104,7 +104,7 @@ Open, in `signoff/pending` with its figure and cause:
 
 - `utilization`: 54.41% at the floorplan against 53% within 1 point (54.67% in release 1.3), on the outline that the locked limits fix, after the window's write buffers and copy paths of release 1.3 added 206 um2 of synthesized logic. No attempt was made to recover the area. The requirements give 53% as the starting utilization from which the outline was fixed at RTL freeze, and the outline is unchanged.
 - `bench_lookahead_5_6`: every bench run passes at LOOKAHEAD 2, 3 and 4, and at 5 and 6 all but `small_large`, which checks a four-entry output queue in a locked bench while the queue holds LOOKAHEAD entries above 4 (`make lookahead-bench-all`).
-- `hazard_coverage_seed5`: the locked coverage run of seed 5 misses two rare bins of read data at distance 2, which other seeds reach; `make hazard-coverage-seeds` judges seeds 5 and 1 together and passes.
+- `hazard_coverage_seed5`: the locked coverage run of seed 5 misses two rare bins of read data at distance 2 (rule 1 in lane 1, rule 2 in lane 3), which other seeds reach. `make hazard-coverage-listed` accepts the run only when its empty reachable bins are exactly the ones that the row names, and `make hazard-coverage-seeds` judges seeds 5 and 1 together and passes.
 
 Weaknesses that stand without a row: the walker's drain rules 2 to 4 never act in any bench run and stay in as guards, and rule 1 acts only in the directed cases at LOOKAHEAD 3 with the output held, where only the walk checker sees it left out (*ocd_engine: Design Review*, WD-1 to WD-4); the worst setup path, +4.1 ps at SS, runs from the walker's buffer register into the atlas summary; the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); seven drawn mutants survive the sign-off's bench runs (`runs/write_cycles.rst`, section 6): a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read; a gate's test enable, lane 0's `map_pending` inverted, lane 1's `map_pending` without its reset and lane 0's `prob_pending` stuck at 1, which only open a macro clock gate in more cycles; the load condition of lane 7's held entry index, whose value is the same in the cycle before the write; and the reset term of lane 4's map request, which only the core reset bench catches; since every map read is now issued at its patterns' arrival, the map request path of the window (`map_wait` and its grant) never acts in any bench run, and the two window hand mutants in it change no behaviour; of the three reset terms on the lane read enables, only the one on arriving patterns can be observed; the window model has no resets, so the reset rule rests on the core reset bench; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read in release 1.2, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; `make gate-activity` judges the atlas gates' bound on the workload and reset runs only, since the hazards and small_large runs open them up to 8.1 times per access; no check of a gated register group's reset was written, because no group is gated; the gate search is written twice, in `flow/gate_place.tcl` and `flow/cts_prepare.tcl`; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
 
@@ -179,6 +179,7 @@ passes with the row still there.
 | Tables after a core reset in mid-traffic | `tb/core_reset_tb.sv`, `tb/core_reset_check.py` |
 | No node issues while a queued word lies at or below its limit word; drain rule counts | `tb/walk_drain_check.sv`, `tb/walk_drain.py` (`make walk-drain`, `make walk-drain-judge-probe`) |
 | Forwarding coverage over two seeds | `tb/hazard_seeds.py` (`make hazard-coverage-seeds`) |
+| Empty bins of the seed-5 coverage run against its pending row | `tb/hazard_listed.py` (`make hazard-coverage-listed`, `make hazard-coverage-listed-probe`) |
 
 ## Documents
 
