@@ -230,14 +230,17 @@ core-domain address in an AXI      ``awready`` and ``arready`` stay low,
 cycle that starts in core reset    also in the first AXI cycle after the
                                    core leaves reset, so an access waiting
                                    then is accepted at the end of the second
-core-domain access accepted at     completes with SLVERR, reads 0, no
-the edge at which the core enters  effect
-reset
+core-domain access accepted at     completes with SLVERR in the cycle
+the edge at which the core enters  after the handshake, also for a
+reset                              command, reads 0, no effect
 command accepted and not answered  completes with SLVERR. A start is
 when the core enters reset         abandoned by the reset, an
                                    initialization stops part way, and a
-                                   table write may or may not have reached
-                                   the row.
+                                   table write may have reached any of
+                                   the row's four 16-bit entries, each of
+                                   which holds its old or its new value.
+                                   A table read leaves ``TABLE_DATA``
+                                   unchanged.
 core-domain read in the first      answered with the reset values
 cycles after a core reset          (``STATUS`` and counters 0)
 command accepted before an AXI     takes effect at most once, and only if
@@ -311,14 +314,20 @@ Nodes must arrive depth by depth from ``first_depth``, and in rising Morton
 order within a depth. The nodes of ``first_depth`` are the ``SLICE_COUNT``
 nodes given by the host. The nodes of every later depth are the children of
 the previous depth's occupancies, in the order in which those occupancies
-left. A node whose depth is not the depth being received, or whose Morton
-code does not rise, sets ``STATUS.node_error``. It is still decoded, and
-the slice's occupancies are undefined until the next start.
+left. The child-node generator must send no node of a depth beyond
+``last_depth``. A node whose depth is not the depth being received, or whose
+Morton code does not rise, sets ``STATUS.node_error`` when the loader takes
+it, which can be long after its handshake while the loader stalls. It is
+still decoded, and the slice's occupancies are undefined until the next
+start.
 
 ``node_ready`` is low in reset and while no slice is active. The engine
 closes a cube on a change of cube key or when the count of the depth is
 complete, and never needs ``occ_ready`` to do so. The child-node generator
-must hold its children while ``node_ready`` is low.
+must hold its children while ``node_ready`` is low. It must not hold
+``occ_ready`` low while it waits for ``node_ready``. The engine frees its
+atlas buffers and word queue only by decoding, which needs ``occ_ready``,
+so the generator and the engine would then wait for each other.
 
 5.3 Occupancy output
 --------------------
@@ -353,10 +362,13 @@ The port takes one transaction at a time. A write is accepted when both
 ``axil_arready``. A read and a write are never accepted in the same cycle.
 When both are waiting, the read is taken first, so a read that waits with a
 write of the same register returns the value from before the write. A read
-held for a core reset lets a waiting write go first. The order of accesses
-is the order in which the port accepts them.
+held for a core reset lets a waiting write to an address that is not held go
+first. When a core reset holds both, the read is taken first as the
+addresses reopen. The order of accesses is the order in which the port
+accepts them.
 
 The cycles of a transaction, counted in ``axi_clk`` cycles, are given below.
+The cycle after an edge is the cycle that begins at that edge.
 
 ================================== =========================================
 Step                               Cycle
@@ -387,8 +399,10 @@ Access                               Response Data or effect
 read or write of a listed register   OKAY     section 7
 write to a read-only register        OKAY     no effect
 read of ``CONTROL`` or ``TABLE_CMD`` OKAY     reads 0
-address not listed, including any    SLVERR   reads 0, no effect
-address with bits 1:0 not 0
+address not listed, including any    SLVERR   reads 0, no effect,
+address with bits 1:0 not 0                   answered in the cycle after
+                                              the handshake and not held
+                                              by a core reset
 command refused (section 8)          SLVERR   no effect
 core-domain access accepted in the   SLVERR   reads 0, no effect
 first AXI cycle of a core reset
@@ -461,7 +475,9 @@ Bits   Field           Meaning
 3      underrun        the decoder used bits beyond the slice's bitstream,
                        cleared by a start
 4      node_error      a node arrived out of order, cleared by a start
-11:8   current_depth   the depth being received
+11:8   current_depth   the depth of the nodes that the loader takes, which
+                       can lag the node port, and after completion the
+                       depth at which the slice completed
 ====== =============== ====================================================
 
 7.3 Table words
@@ -535,6 +551,7 @@ the tables with ``CONTROL.init`` or table accesses, and starts the slice with
 start, so later writes of them apply to the next slice.
 
 The slice decodes every node of depths ``first_depth`` to ``last_depth``.
+With ``first_depth`` above ``last_depth``, only ``first_depth`` is decoded.
 The expected node count of depth d+1 is the sum of the popcounts of the
 occupancies of depth d, and it is final once every node of depth d has been
 decoded. The slice completes when every node of ``last_depth`` has been
@@ -558,8 +575,9 @@ A1   AXI read and write waiting together, the read is taken first and returns
      on one register or two               the value from before the write.
                                           They are never accepted in one
                                           cycle (section 6.1)
-A2   core-domain read held for a core     the write is taken first
-     reset, with a write waiting
+A2   core-domain read held for a core     a write to an address that is not
+     reset, with a write waiting          held is taken first, and a held
+                                          write after the read (section 6.1)
 A3   access offered while another is      waits, so accesses complete one at
      unanswered                           a time in the order accepted
 A4   write address and write data         accepted together only, in the
@@ -770,7 +788,15 @@ The following parts of the cases have no check.
 
 The bounds below hold with inputs always valid and outputs always ready.
 Latency is counted from the node's handshake on the node port, or from the
-close of its cube if later, to ``occ_valid``.
+close of its cube if later, to ``occ_valid``, and its bound holds for a node
+that finds no older node in flight. Where the previous depth's last result
+makes the count of a depth final and so closes a cube (section 5.2), the
+cube closes in the cycle after that result's ``occ_valid`` rises, and
+latency is counted from that ``occ_valid``. Cycles per node are counted from
+the first result after the first cube of a depth has closed, because the
+first nodes of a slice wait for the loader. They hold from there except
+where idle cycles remain inside cubes
+(*ocd_engine: Octree Occupancy Decoder Engine*, sections 6.4 and 10.1).
 
 =========================================== ============
 Figure                                      Bound
