@@ -233,7 +233,8 @@ the bin decoded in the cycle before, but no read meets that write, so no
 map write is held into the reset. A map write held from the last cycle
 before the reset is written in the first cycle in reset, because the
 buffer's valid register is cleared only at the end of that cycle. A core
-reset therefore keeps the update of every bin decoded before it.
+reset therefore keeps the update of every bin decoded before it, and a bin
+in the first cycle in reset leaves no update.
 
 3.5 Macro clock gates
 ---------------------
@@ -759,8 +760,12 @@ Cycle   Step
 ======= =====================================================
 
 The latency from the handshake, or from the close of the node's cube if
-later, to ``occ_valid`` is therefore 18 cycles for a node that finds the
-engine idle, and the slot life from I to the last write is 18 cycles.
+later, to ``occ_valid`` is therefore 18 cycles for a node that finds no
+older node in flight, and the slot life from I to the last write is 18
+cycles. Where the previous depth's last result makes the count final and so
+closes a cube (section 6.2, rule 2), the cube closes in the cycle after that
+result's ``occ_valid`` rises, and latency is counted from that
+``occ_valid``.
 
 9.3 Forwarding rules
 --------------------
@@ -1180,7 +1185,8 @@ probability ahead of that cycle is checked only in simulation.
 10. Latency and Throughput
 ==========================
 
-The bounds below are met with inputs always valid and outputs always ready.
+The bounds below are met with inputs always valid and outputs always ready,
+and the latency for a node that finds no older node in flight (section 9.2).
 
 =========================================== ============
 Figure                                      Bound
