@@ -555,9 +555,9 @@ With ``first_depth`` above ``last_depth``, only ``first_depth`` is decoded.
 The expected node count of depth d+1 is the sum of the popcounts of the
 occupancies of depth d, and it is final once every node of depth d has been
 decoded. The slice completes when every node of ``last_depth`` has been
-decoded, or when a depth's final expected count is zero. busy then falls,
-done is set, and no further node is accepted until the next start. The
-tables keep their contents between slices.
+decoded, or when a depth's final expected count is zero. busy then falls
+and done is set at the same ``clk`` edge, and no further node is accepted
+until the next start. The tables keep their contents between slices.
 
 10. Shared Resources and Ordering
 =================================

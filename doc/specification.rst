@@ -468,6 +468,12 @@ order, so its bits are then known. The walker therefore follows the loader
 inside the cube being loaded, and the load of the next cube overlaps the
 decode of this one.
 
+When its walk of a cube ends, the walker moves to the other buffer. If that
+buffer's cube has been taken and has written words, the walker goes straight
+to the lowest written group, so with no fetch in its way it can issue the
+cube's first node eight cycles after the older cube's last, which a slot at
+``LOOKAHEAD`` = 2 needs (section 9.4).
+
 A buffer is free once the last node of its cube has been fetched. A new
 cube takes a free buffer if there is one. Otherwise, while both buffers are
 busy, it starts loading into a word queue of 16 entries, where the words
@@ -1227,13 +1233,10 @@ the drain rules of section 6.4, and the lidar-like scene is not among the
 model's scenes, so it has not been run again. A deeper queue then drained
 longer before the walker could use its words, so 16 entries were kept. With
 the walker following the drain, the model's ``single`` scene at
-``LOOKAHEAD`` = 3 without the one-node list gives 8.0006 cycles per node
+``LOOKAHEAD`` = 3 without the one-node list gives 8.0000 cycles per node
 with 16, 32 and 64 entries alike, where the waiting walker gave 8.0006,
 8.0039 and 8.0136 (run ``python3 model/cycle_model.py --scene single
---lookahead 3 --queue 16 32 64 --single 0``). The remaining idle cycles fall inside cubes, at nodes whose
-walk code lies far ahead in Morton order (for example local x = 15, where
-x + 1 sets the top coordinate bit). The loader can then be at most one cube
-and one queue ahead of the walker, which is not always enough.
+--lookahead 3 --queue 16 32 64 --single 0``).
 
 10.2 Idle cycles by cause
 -------------------------
@@ -1249,11 +1252,10 @@ Causes with no idle cycle in either column are left out.
 Figure                            No list      List of 4 entries
 ================================= ============ ====================
 walk rule, cube started late      55           0
-walker changes buffer             1            0
-idle cycles, total                56           0
-cycles per node                   8.0159       8.0000
+idle cycles, total                55           0
+cycles per node                   8.0156       8.0000
 latency, cycles                   18           18
-least slack, cycles               -27          4
+least slack, cycles               -27          6
 ================================= ============ ====================
 
 Without the list, nearly all idle cycles fall in cubes whose start waited
@@ -1265,10 +1267,9 @@ late. With the list, those cubes leave at their close.
 On the workload, one entry is enough with the queue and two without it
 (run ``--lookahead 3 --queue 0 16 --single 0 1 2 4 8``). Four entries are
 built as margin for longer runs of one-node cubes. The model's ``single``
-scene holds the cases of section 6.5 and gives 8.0006 cycles per node
-without the list and 8.0003 with it (run ``--scene single --lookahead 3
---queue 16 --single 0 4``). Its one idle cycle with the list is the walker's
-change of buffer after the kept first cube.
+scene holds the cases of section 6.5 and gives 8.0000 cycles per node
+with and without the list (run ``--scene single --lookahead 3 --queue 16
+--single 0 4``).
 
 The bench run ``workload`` measures 8.000 cycles per node and a latency of
 18 cycles with the list (``make test`` and ``make sim-lookahead``), against
@@ -1348,7 +1349,7 @@ Signal                      From, to             Meaning
 ``slice_last_depth[3:0]``   regs                 ``SLICE_CFG`` last_depth
 ``slice_first_count[31:0]`` regs                 ``SLICE_COUNT``
 ``slice_active``            atlas                high from start to completion
-``slice_done``              atlas                pulse at completion
+``slice_done``              atlas                high from completion to the next start
 ``node_error``              atlas                sticky until the next start
 ``current_depth[3:0]``      atlas                depth being received
 ``issue_allowed``           top to atlas         ``slot_available & credit_available``

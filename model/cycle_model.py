@@ -12,7 +12,7 @@ SLOT_LIFE_TO_FIRST_BIN = 9
 BINS_PER_NODE = 8
 FEEDBACK_CYCLES = 2
 DRAIN_WORDS_PER_CYCLE = 1
-WALK_SWITCH_CYCLES = 9
+WALK_SWITCH_CYCLES = 8
 
 # A listed node holds the atlas copy of its key from issue to its
 # neighbourhood register, so listed nodes issue at least this far apart.

@@ -147,7 +147,6 @@ module axil_regs (
   logic        command_ack;
   logic        command_refused;
   logic [63:0] table_word;
-  logic        slice_finished;
   logic [31:0] activity_count [4];
 
   logic        core_blocked;
@@ -206,7 +205,7 @@ module axil_regs (
       ADDRESS_TABLE_DATA_LO: read_word = table_data[31:0];
       ADDRESS_TABLE_DATA_HI: read_word = table_data[63:32];
       ADDRESS_STATUS:        read_word = {20'd0, current_depth, 3'd0, node_error, underrun,
-                                          table_init_busy, slice_finished, slice_active};
+                                          table_init_busy, slice_done, slice_active};
       ADDRESS_NODE_COUNT:    read_word = activity_count[0];
       ADDRESS_CYCLE_COUNT:   read_word = activity_count[1];
       ADDRESS_IDLE_COUNT:    read_word = activity_count[2];
@@ -393,17 +392,6 @@ module axil_regs (
       table_word <= '0;
     end else if (table_finish & ~table_write) begin
       table_word <= table_rdata;
-    end
-  end
-
-  // Status
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      slice_finished <= 1'b0;
-    end else if (slice_start) begin
-      slice_finished <= 1'b0;
-    end else if (slice_done) begin
-      slice_finished <= 1'b1;
     end
   end
 

@@ -297,9 +297,9 @@ module neighbor_atlas (
       done_held_valid     <= done_valid & slice_active;
       done_held_depth     <= done_depth;
       done_held_occupancy <= done_occupancy;
-      slice_done          <= slice_finish;
       if (slice_start) begin
         slice_active     <= 1'b1;
+        slice_done       <= 1'b0;
         node_error       <= 1'b0;
         receive_depth    <= slice_first_depth;
         last_depth       <= slice_last_depth;
@@ -311,6 +311,7 @@ module neighbor_atlas (
       end else begin
         if (slice_finish) begin
           slice_active <= 1'b0;
+          slice_done   <= 1'b1;
         end
         if (load_now & load_error) begin
           node_error <= 1'b1;
@@ -1175,15 +1176,23 @@ module neighbor_atlas (
         end
       end else begin
         case (walk_state)
+          // A buffer with written words starts at its lowest written group,
+          // where its first scan would lead, to save a cycle at each change
+          // of buffer.
           WALK_IDLE: begin
-            if (buffer_taken[walk_buffer] & ~buffer_walked[walk_buffer]) begin
+            if (walk_unwalked) begin
               walk_group    <= '0;
               walk_word     <= '0;
               bit_from      <= 6'd32;
               word_from     <= '0;
               group_from    <= '0;
               group_summary <= '0;
-              walk_state    <= WALK_SCAN;
+              if (|summary_groups[walk_buffer]) begin
+                target_group <= lowest_set(summary_groups[walk_buffer]);
+                walk_state   <= WALK_GROUP;
+              end else begin
+                walk_state   <= WALK_SCAN;
+              end
             end
           end
 
