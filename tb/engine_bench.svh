@@ -287,6 +287,7 @@
 
   bit          feed_enable      = 1'b0;
   int          feed_delay       = 1;
+  int          beat_delay       = -1;
   longint      reference_edge   = -1;
   bit          node_offered     = 1'b0;
   bit          beat_offered     = 1'b0;
@@ -334,10 +335,14 @@
   // The feed opens a set number of edges after the slice's reference edge.
   // A delay of one edge more moves every later cycle of the slice to the
   // other parity of the AXI clock, which decides the cycles that a core
-  // reset can reach.
+  // reset can reach. A beat delay of 0 or more lets the bitstream open on
+  // its own edge.
   always @(posedge clk) begin : core_side
     bit open;
-    open = feed_enable && reference_edge >= 0 && cycle >= reference_edge + 1 + feed_delay;
+    bit beats_open;
+    open       = feed_enable && reference_edge >= 0 && cycle >= reference_edge + 1 + feed_delay;
+    beats_open = beat_delay < 0 ? open
+                                : feed_enable && reference_edge >= 0 && cycle >= reference_edge + 1 + beat_delay;
     if (occ_valid && occ_ready) accept_occupancy(occ_data);
 
     if (node_valid && node_ready) node_offered = 1'b0;
@@ -350,7 +355,7 @@
 
     if (bs_tvalid && bs_tready) beat_offered = 1'b0;
     if (!feed_enable) beat_offered = 1'b0;
-    if (!beat_offered && open && beat_index < case_beat_data.size()) begin
+    if (!beat_offered && beats_open && beat_index < case_beat_data.size()) begin
       bs_tdata     <= case_beat_data[beat_index];
       bs_tkeep     <= case_beat_keep[beat_index];
       bs_tlast     <= beat_index == case_beat_data.size() - 1;
