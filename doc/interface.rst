@@ -793,9 +793,10 @@ that finds no older node in flight. Where the previous depth's last result
 makes the count of a depth final and so closes a cube (section 5.2), the
 cube closes in the cycle after that result's ``occ_valid`` rises, and
 latency is counted from that ``occ_valid``. Cycles per node are counted from
-the first result after the first cube of a depth has closed, because the
-first nodes of a slice wait for the loader. They hold from there except
-where idle cycles remain inside cubes
+the first result that leaves 18 cycles or more after the first cube of a
+depth has closed, because the nodes of that cube issued before its close
+wait for the loader. They hold from there except where idle cycles remain
+inside cubes
 (*ocd_engine: Octree Occupancy Decoder Engine*, sections 6.4 and 10.1).
 
 =========================================== ============
