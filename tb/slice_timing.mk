@@ -39,17 +39,33 @@ $(SLICE_TIMING_DIR)/lookahead_%/slice_timing_tb: design.json $(SIM_BENCH) $(SIM_
 # node comes one edge later each time, so reads fall on every AXI edge
 # around completion with the root node on either parity. A read must see
 # busy or done, and none read from the edge on which busy reads low may
-# differ in another field or count from the value read long after.
+# differ in another field or count from the value read long after. Each
+# phase runs again with a refused start written during the slice, whose
+# STATUS reads must equal those of the plain run.
+STATUS_TABLE := /^STATUS LOOKAHEAD/ { shown = 1; print; next } shown && /^  h/ { print; next } { shown = 0 }
+
 status-edges: $(call SLICE_TIMING_BUILDS,$(STATUS_EDGES_SLOTS))
 	python3 model/make_timing_cases.py --check > /dev/null
 	status=0; \
 	for slots in $(STATUS_EDGES_SLOTS); do \
 	  folder=$(SLICE_TIMING_DIR)/lookahead_$$slots; \
 	  rm -rf $$folder/status; \
-	  python3 tb/run_bench.py $$folder/slice_timing_tb --logs $$folder/status --jobs 2 --timeout 120 \
-	    --plusargs "+test=status +axiphase=0" --plusargs "+test=status +axiphase=1" || status=1; \
-	  awk '/^STATUS LOOKAHEAD/ { shown = 1; print; next } shown && /^  h/ { print; next } { shown = 0 } \
-	       /^FAIL/ { print }' $$folder/status/*.log; \
+	  python3 tb/run_bench.py $$folder/slice_timing_tb --logs $$folder/status --jobs 4 --timeout 120 \
+	    $(foreach phase,0 1,--plusargs "+test=status +axiphase=$(phase)" \
+	                        --plusargs "+test=status +axiphase=$(phase) +refused_start") || status=1; \
+	  for phase in 0 1; do \
+	    awk '$(STATUS_TABLE) /^FAIL/ { print }' $$folder/status/test=status,axiphase=$$phase.log; \
+	    awk '/^Refused start/ || /^FAIL/ { print }' $$folder/status/test=status,axiphase=$$phase,refused_start.log; \
+	    awk '$(STATUS_TABLE)' $$folder/status/test=status,axiphase=$$phase.log > $$folder/status/plain_$$phase.txt; \
+	    awk '$(STATUS_TABLE)' $$folder/status/test=status,axiphase=$$phase,refused_start.log \
+	      > $$folder/status/refused_$$phase.txt; \
+	    if [ ! -s $$folder/status/plain_$$phase.txt ] || \
+	       ! cmp -s $$folder/status/plain_$$phase.txt $$folder/status/refused_$$phase.txt; then \
+	      echo "FAIL LOOKAHEAD $$slots axiphase $$phase: STATUS reads with a refused start differ or are missing"; \
+	      diff $$folder/status/plain_$$phase.txt $$folder/status/refused_$$phase.txt; \
+	      status=1; \
+	    fi; \
+	  done; \
 	done; \
 	echo "status-edges: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status

@@ -17,6 +17,7 @@ module slice_timing_tb #(
   localparam logic [11:0] ADDR_CYCLE_COUNT = 12'h054;
   localparam logic [11:0] ADDR_IDLE_COUNT  = 12'h058;
   localparam logic [11:0] ADDR_STALL_COUNT = 12'h05C;
+  localparam logic [1:0]  SLVERR           = 2'd2;
 
   // ==========================================================================
   // Slice reference and port events
@@ -34,12 +35,18 @@ module slice_timing_tb #(
   bit          busy_seen    = 1'b0;
   longint      busy_fall    = -1;
   longint      read_edges[$];
+  longint      write_edges[$];
+  bit          write_busy[$];
   logic [39:0] node_words[$];
   longint      node_edges[$];
   longint      result_edges[$];
 
   always @(negedge clk) begin : port_events
     if (axi_edge_at(cycle + 1) && axil_arvalid && axil_arready) read_edges.push_back(cycle + 1);
+    if (axi_edge_at(cycle + 1) && axil_awvalid && axil_awready && axil_wvalid && axil_wready) begin
+      write_edges.push_back(cycle + 1);
+      write_busy.push_back(dut.slice_active);
+    end
     if (node_valid && node_ready) begin
       node_words.push_back(node_data);
       node_edges.push_back(cycle + 1);
@@ -53,6 +60,8 @@ module slice_timing_tb #(
 
   task automatic clear_events();
     read_edges.delete();
+    write_edges.delete();
+    write_busy.delete();
     node_words.delete();
     node_edges.delete();
     result_edges.delete();
@@ -94,6 +103,14 @@ module slice_timing_tb #(
   localparam int PRINT_FROM     = 8;
   localparam int PRINT_TO       = 32;
 
+  // With +refused_start a second start, which must be answered SLVERR while
+  // the slice runs, is queued between the start and the reads. Its write
+  // holds the port for ten edges, so the root node is offered ten edges
+  // later and the reads keep their offsets from it.
+  localparam int REFUSED_DELAY  = 10;
+
+  bit refused_start = 1'b0;
+
   logic [11:0] status_addresses[5] = '{ADDR_STATUS, ADDR_NODE_COUNT, ADDR_CYCLE_COUNT, ADDR_IDLE_COUNT,
                                        ADDR_STALL_COUNT};
 
@@ -120,6 +137,7 @@ module slice_timing_tb #(
   // shifts, with the settled count after each count
   string  seen_text[longint];
   longint fall_offsets[$];
+  longint refused_offsets[$];
   longint first_offset;
   longint last_offset;
 
@@ -128,6 +146,7 @@ module slice_timing_tb #(
   // read long after completion.
   task automatic status_slice(logic [11:0] address, int shift);
     int          start_ticket;
+    int          refused_ticket;
     int          tickets[STATUS_READS];
     logic [31:0] values[STATUS_READS];
     logic [31:0] settled;
@@ -140,15 +159,20 @@ module slice_timing_tb #(
     prepare_slice();
     clear_events();
     load_feed();
-    feed_delay     = FEED_BASE + shift;
+    feed_delay     = FEED_BASE + shift + (refused_start ? REFUSED_DELAY : 0);
     beat_delay     = 0;
     reference_edge = -1;
     feed_enable    = 1'b1;
     watch_slice    = 1'b1;
     start_ticket   = axi_enqueue(1'b1, ADDR_CONTROL, 32'h1);
+    if (refused_start) refused_ticket = axi_enqueue(1'b1, ADDR_CONTROL, 32'h1);
     for (int i = 0; i < STATUS_READS; i++) tickets[i] = axi_enqueue(1'b0, address, 32'h0);
     axi_collect(start_ticket, unused, resp);
     if (resp !== OKAY) fail($sformatf("start answered %0d", resp));
+    if (refused_start) begin
+      axi_collect(refused_ticket, unused, resp);
+      if (resp !== SLVERR) fail($sformatf("second start answered %0d", resp));
+    end
     for (int i = 0; i < STATUS_READS; i++) begin
       axi_collect(tickets[i], values[i], resp);
       if (resp !== OKAY) fail($sformatf("read %0d of %s answered %0d", i, address_name(address), resp));
@@ -160,14 +184,20 @@ module slice_timing_tb #(
 
     // Events of the slice
     if (records_received != case_records.size() || node_edges.size() != 1 || busy_fall < 0 ||
-        read_edges.size() != STATUS_READS + 1) begin
-      fail($sformatf("%s shift %0d: %0d occupancies, %0d node handshakes, %0d read handshakes, busy fall %0d",
+        read_edges.size() != STATUS_READS + 1 || write_edges.size() != 1 + refused_start) begin
+      fail($sformatf("%s shift %0d: %0d occupancies, %0d node handshakes, %0d read handshakes, %0d write handshakes, busy fall %0d",
                      address_name(address), shift, records_received, node_edges.size(), read_edges.size(),
-                     busy_fall));
+                     write_edges.size(), busy_fall));
       return;
     end
     root_edge = node_edges[0];
     fall_offsets.push_back(busy_fall - root_edge);
+    if (refused_start) begin
+      refused_offsets.push_back(write_edges[1] - root_edge);
+      if (!write_busy[1])
+        fail($sformatf("%s shift %0d: second start at %s, outside the slice", address_name(address), shift,
+                       offset_text(write_edges[1] - root_edge)));
+    end
     if (address == ADDR_STATUS && settled[1:0] != 2'b10)
       fail($sformatf("STATUS %03h long after completion", settled));
 
@@ -199,6 +229,7 @@ module slice_timing_tb #(
     foreach (status_addresses[a]) begin
       seen_text.delete();
       fall_offsets.delete();
+      refused_offsets.delete();
       first_offset = 1 << 30;
       last_offset  = -(1 << 30);
       for (int shift = 0; shift < STATUS_SHIFTS; shift++) status_slice(status_addresses[a], shift);
@@ -216,6 +247,16 @@ module slice_timing_tb #(
       // STATUS in runs of equal values, the counts near the fall
       if (status_addresses[a] == ADDR_STATUS) begin
         longint run_start = first_offset;
+        if (refused_start) begin
+          longint earliest = refused_offsets[0];
+          longint latest   = refused_offsets[0];
+          foreach (refused_offsets[i]) begin
+            if (refused_offsets[i] < earliest) earliest = refused_offsets[i];
+            if (refused_offsets[i] > latest) latest = refused_offsets[i];
+          end
+          $display("Refused start LOOKAHEAD %0d axiphase %0d: handshakes from %s to %s", LOOKAHEAD,
+                   axi_phase_select, offset_text(earliest), offset_text(latest));
+        end
         $display("STATUS LOOKAHEAD %0d axiphase %0d: busy falls at %s, read handshakes:", LOOKAHEAD,
                  axi_phase_select, offset_text(fall_offsets[0]));
         for (longint offset = first_offset; offset <= last_offset; offset++) begin
@@ -337,12 +378,14 @@ module slice_timing_tb #(
     string test;
     string list;
     string cases[$];
+    string variant = "";
     int    start;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     random_state ^= 32'(seed) * 32'h9E37_79B1;
     if (!$value$plusargs("test=%s", test)) test = "status";
+    refused_start = $test$plusargs("refused_start");
     if (!$value$plusargs("cases=%s", list)) list = "";
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
@@ -352,7 +395,9 @@ module slice_timing_tb #(
       end
     end
     #1;
-    $display("slice timing, LOOKAHEAD %0d, axiphase %0d, test %s %s", LOOKAHEAD, axi_phase_select, test, list);
+    if (refused_start) variant = " with a refused start";
+    $display("slice timing, LOOKAHEAD %0d, axiphase %0d, test %s %s%s", LOOKAHEAD, axi_phase_select, test, list,
+             variant);
 
     release_resets();
 
