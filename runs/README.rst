@@ -123,6 +123,10 @@ The same record holds the static drop maps of run signoff5 on the grid of
 run signoff_4 and on the grid of M7 and M8 straps.
 Run pdn_1, recorded there too (section 9), took the grid of M9 straps
 only from the floorplan through global routing on signoff_9's synthesis.
+The bench and mutant checks of RTL changes are recorded in
+``write_cycles.rst`` (reads in write cycles), ``walk_drain.rst`` (the walk
+during the drain) and ``slice_timing.rst`` (``STATUS`` at completion and
+the walker's change of cube).
 
 3. Sign-off record
 ==================
