@@ -93,8 +93,8 @@ WALK_DRAIN_MARK_limit_below  := queue_entry[0][41:32] < candidate_limit[14:5]
 WALK_DRAIN_LINES_limit_below := 1
 
 # The walker waits in its idle state until the queue has drained
-WALK_DRAIN_SED_old_rule   := "s/if \(buffer_taken\[walk_buffer\] & ~buffer_walked\[walk_buffer\]\) begin/if (buffer_taken[walk_buffer] \& ~buffer_walked[walk_buffer] \& ~(queue_draining \& (load_buffer == walk_buffer))) begin/"
-WALK_DRAIN_MARK_old_rule  := ~buffer_walked[walk_buffer] & ~(queue_draining & (load_buffer == walk_buffer))) begin
+WALK_DRAIN_SED_old_rule   := "s/if \(walk_unwalked\) begin/if (walk_unwalked \& ~(queue_draining \& (load_buffer == walk_buffer))) begin/"
+WALK_DRAIN_MARK_old_rule  := if (walk_unwalked & ~(queue_draining & (load_buffer == walk_buffer))) begin
 WALK_DRAIN_LINES_old_rule := 1
 
 walk_drain_mutant = $(basename $*)
