@@ -55,8 +55,7 @@ foreach entry $drivers {
 
 # Legal sites nearest the pins. The drivers are then held FIRM, because the
 # wirelength pass of detailed placement would pull them back towards their
-# inputs, and held from repair, because buffer removal in timing repair
-# would hand the port to a cell far inside.
+# inputs, and their port nets are held from repair.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -64,7 +63,6 @@ detailed_placement
 foreach entry $drivers {
   lassign $entry bterm driver net
   $driver setPlacementStatus FIRM
-  set_dont_touch [get_cells [$driver getName]]
   set_dont_touch [get_nets [$net getName]]
 }
 
@@ -72,8 +70,19 @@ foreach entry $drivers {
 # Long input nets
 # ----------------------------------------------------------------------------
 
+# The drivers are held from repair only after their input nets are buffered,
+# because the resizer stops (RSZ-3006) where a net it splits has a held
+# load. Held, they keep buffer removal in timing repair from handing a port
+# to a cell far inside.
 estimate_parasitics -placement
 repair_design_helper
+foreach entry $drivers {
+  set driver [lindex $entry 1]
+  if {[[$driver getMaster] getName] ne $::env(PORT_OUTPUT_BUFFER)} {
+    error "port_drivers: repair resized [$driver getName] to [[$driver getMaster] getName]"
+  }
+  set_dont_touch [get_cells [$driver getName]]
+}
 
 set dbu [$block getDbUnitsPerMicron]
 set farthest 0.0
