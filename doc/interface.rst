@@ -768,8 +768,12 @@ R14  resets                   the checks of R1 to R13, in the steps of the
 The following parts of the cases have no check.
 
 - A5: the exact edge at which a count or ``STATUS`` field changes relative
-  to a read. Reads during a slice are checked only for busy, done and the
-  depth range.
+  to a read, except across the completion of a one-node slice at the root,
+  which ``make status-edges`` reads at every AXI edge in both phases of
+  ``axi_clk`` ("STATUS X at h+N (edge N), neither busy nor done", "both
+  busy and done", and a count that differs from its final value once busy
+  has fallen). Reads during other slices are checked only for busy, done
+  and the depth range.
 - S4: a start that reaches the core in the cycle in which busy falls. The
   testbench cannot place a start on that cycle, so only the clearing of done
   by an accepted start is checked.

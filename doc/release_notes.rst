@@ -178,7 +178,7 @@ requirements' nine). The weaknesses listed in section 1.5 still stand.
 ------------
 
 Release 1.2 is the design of commit 1e455e8. It gates each of the 40 macro
-clock pins by its own port's access (*ocd_engine: Specification*, section
+clock pins by its own port's access (*ocd_engine: Octree Occupancy Decoder Engine*, section
 3.5), which takes the sustained workload's power at SS from 145.8 mW to
 67.8 mW, against the release's goal of at most 80 mW. The RTL gains the 40
 gates and their registered enables, and an assertion that no enabled macro
@@ -264,7 +264,7 @@ from capture. The weaknesses listed in section 1.5 still stand.
 ------------
 
 Release 1.3 is the design of commit 8fc31bd. Its lanes read in their write
-cycles (*ocd_engine: Specification*, section 9.3): a probability read of
+cycles (*ocd_engine: Octree Occupancy Decoder Engine*, section 9.3): a probability read of
 the written row serves its slots from the writer's word, rule 3 covers a
 read issued in the write cycle, every map write that meets a map read waits
 one cycle in a one-entry buffer of the lane, and no lane read is issued
@@ -356,7 +356,7 @@ stand.
 ------------
 
 Release 1.4 is the design of commit 9e44b56. Its atlas walker may start on
-a buffer while the word queue drains into it (*ocd_engine: Specification*,
+a buffer while the word queue drains into it (*ocd_engine: Octree Occupancy Decoder Engine*,
 section 6.4), under four rules that keep it on written words. With release
 1.3's reads in write cycles, the workload at ``LOOKAHEAD`` 2 then takes
 9.000000 cycles per node, the requirements' nine, against 9.000853 in

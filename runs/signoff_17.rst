@@ -12,7 +12,7 @@ Run signoff_17: walk during the drain, full run
 
 Run signoff_17 is one ``make signoff FLOW_VARIANT=signoff17 FLOW_CORES=12``
 from a clean clone of commit cb8df38, whose atlas walker may start on a
-buffer while the word queue drains into it (*ocd_engine: Specification*,
+buffer while the word queue drains into it (*ocd_engine: Octree Occupancy Decoder Engine*,
 section 6.4). The rest of the RTL and the flow are those of release 1.3
 (run signoff_16), unchanged.
 

@@ -76,12 +76,12 @@ parasitics and 5% OCV.
 
 Closed in release 1.4, each by the run or test named:
 
-- Nine cycles per node at LOOKAHEAD 2 (the former `sim_lookahead` row): the atlas walker may start on a buffer while the word queue drains into it, under four rules that keep it on written words (*ocd_engine: Specification*, section 6.4). `make lookahead-sweep` gives 9.000000 cycles per node at LOOKAHEAD 2 (9.000853 in release 1.3, 9.5006 in release 1.2), 8.000 at 3 to 6 and 18 cycles of latency at each, with no cycle above the budget by any cause.
+- Nine cycles per node at LOOKAHEAD 2 (the former `sim_lookahead` row): the atlas walker may start on a buffer while the word queue drains into it, under four rules that keep it on written words (*ocd_engine: Octree Occupancy Decoder Engine*, section 6.4). `make lookahead-sweep` gives 9.000000 cycles per node at LOOKAHEAD 2 (9.000853 in release 1.3, 9.5006 in release 1.2), 8.000 at 3 to 6 and 18 cycles of latency at each, with no cycle above the budget by any cause.
 - Checks of the change: four directed cases in a second bench at LOOKAHEAD 2 and 3 against the model, with a walk checker that fails if a node issues while a queued word lies at or below its limit word (`make walk-drain`, also compiled into the sweep builds), and mutants of the change (`make walk-drain-mutants`). The review rows WD-1 and WD-5 are closed by them (*ocd_engine: Design Review*, section 8).
 
 Closed in release 1.3, each by the run or test named:
 
-- Reads in write cycles (*ocd_engine: Specification*, section 9.3): a lane issues its map and probability reads in its write cycles too. A probability read of the written row serves its slots from the writer's word, rule 3 covers a read issued in the write cycle, every map write that meets a map read waits one cycle in a one-entry buffer of the lane, and no lane read is issued while the core reset is set. The window model passes at two and three slots (`make model`), every bench run passes at LOOKAHEAD 2 and 3 with unchanged outputs, and `make lookahead-sweep` charges no cycle above nine at LOOKAHEAD 2 to a read port or the write buffer (`runs/write_cycles.rst`).
+- Reads in write cycles (*ocd_engine: Octree Occupancy Decoder Engine*, section 9.3): a lane issues its map and probability reads in its write cycles too. A probability read of the written row serves its slots from the writer's word, rule 3 covers a read issued in the write cycle, every map write that meets a map read waits one cycle in a one-entry buffer of the lane, and no lane read is issued while the core reset is set. The window model passes at two and three slots (`make model`), every bench run passes at LOOKAHEAD 2 and 3 with unchanged outputs, and `make lookahead-sweep` charges no cycle above nine at LOOKAHEAD 2 to a read port or the write buffer (`runs/write_cycles.rst`).
 - Checks of the change: an RTL assertion in every bench run that no data of a read that met a write of its row is used (`make read-write-probe` shows it failing), coverage of reads in write cycles and of the held write at LOOKAHEAD 2 and 3 (`make write-cycle-coverage`), a core reset bench that reads every table row back against the model after 112 resets in mid-traffic (`make core-reset-tables`), and hand mutants of the changed logic (`make window-mutants`, outside CI). The review rows LW-1 to LW-3 are closed by them (*ocd_engine: Design Review*, section 7).
 - Records of release 1.2: the two macro pin spreads of run signoff_14 are named by measure and script, and the power table counts fill, tap and decap cells in a row of their own.
 
