@@ -319,7 +319,12 @@ DR-13          hold buffers 4.48% of cell area (signoff_9)
 DR-14          floorplan check passes; sign-off grid, routing layers and DRC pass;
                static drop 1.19% on VDD and 0.95% on VSS (signoff_9; 1.14% on VDD
                in signoff_5)
-SR-4           bench ``small_large`` passes at 8.000 cycles per node
+SR-4           bench ``small_large`` passes at 8.000 cycles per node; the case
+               at full rate (``cube_rate_queue`` of ``make cube-rate``) leaves no
+               two results one apart more than 18 cycles apart at LOOKAHEAD 2 and
+               no gap above 8 at 3 to 6, with the walker's change of buffer in
+               eight cycles (19 cycles at the dense cube's close on release 1.4's
+               walker, ``runs/slice_timing.rst``)
 RV-1           the AXI tree passes the project's slew check at every corner and
                mode; its root drives 8 group buffers (signoff_7)
 RV-2           hold of ``axi_phase`` to ``u_divider.enable`` at FF +26.2 ps in

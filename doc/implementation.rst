@@ -259,9 +259,15 @@ and treats each as follows.
    cell of the scan-out buffers.
 2. It is moved to its pin, pulled inside the core, and the design is
    legalized, so that it takes the legal site nearest the pin.
-3. It is held ``FIRM``, and it and the port net are marked ``dont_touch``.
+3. It is held ``FIRM``, and the port net is marked ``dont_touch``.
 4. ``repair_design`` runs again on the input nets, which are now the long
    ones, before the electrical check of section 6.
+5. The driver is marked ``dont_touch``, and the step stops if the repair
+   resized it.
+
+The driver is held from repair only after its input net is repaired,
+because the resizer stops (RSZ-3006) where it splits a net with a held
+load (run signoff_19).
 
 The driver size is chosen for the top's 5 fF and about 1 um of wire. At
 SS, with a 10 ps input slew and 5.8 fF, a ``BUFx4f`` takes 23.8 ps and
@@ -662,27 +668,29 @@ Target                    What it does
 13. Results
 ===========
 
-The closing run of release 1.4 is signoff_18 (``runs/signoff_18.rst``), one
-clean ``make signoff`` at commit 9e44b56, with the walk during the drain
-and the flow of release 1.2. Its results and those of releases 1.2 and 1.3
-(runs signoff_14 and signoff_16) are listed below.
+Run signoff_20 (``runs/signoff_20.rst``), one clean ``make signoff`` at
+commit 483ed6f, built release 1.5, with ``STATUS`` done set at the edge
+where busy falls, the walker's change of buffer in eight cycles and the
+flow of release 1.4 with the output drivers held from repair after their
+input nets are repaired. Its results and those of releases 1.3 and 1.4
+(runs signoff_16 and signoff_18) are listed below.
 
 ============================================ ============== ============== ==============
-Figure                                       signoff_14     signoff_16     signoff_18
+Figure                                       signoff_16     signoff_18     signoff_20
 ============================================ ============== ============== ==============
-power, sustained workload at SS              67.80 mW       68.72 mW       68.73 mW
-worst setup, func at SS                      +8.3 ps        +23.7 ps       +4.1 ps
-worst hold, func at FF and shift at FF       +10.5, +10.5   +8.6, +8.6 ps  +9.5, +8.1 ps
-insertion delay, SS / FF                     306.6 / 187.3  295.0 / 185.3  308.6 / 188.5
-skew over flops and macro pins, SS / FF      46.8 / 25.2    38.1 / 27.0    46.4 / 29.8
-worst tree pin slew, SS / TT / FF            50.4/47.4/48.0 49.2/42.4/40.7 46.6/41.4/40.5
-hold buffers, share of cell area             4.45%          4.12%          4.07%
-SLVT share of cells                          14.38%         14.26%         15.28%
-utilization at the floorplan                 53.83%         54.67%         54.41%
-static drop, worst rail                      0.55%          0.54%          0.54%
+power, sustained workload at SS              68.72 mW       68.73 mW       68.77 mW
+worst setup, func at SS                      +23.7 ps       +4.1 ps        +2.5 ps
+worst hold, func at FF and shift at FF       +8.6, +8.6 ps  +9.5, +8.1 ps  +9.4, +9.4 ps
+insertion delay, SS / FF                     295.0 / 185.3  308.6 / 188.5  307.8 / 193.2
+skew over flops and macro pins, SS / FF      38.1 / 27.0    46.4 / 29.8    48.3 / 31.3
+worst tree pin slew, SS / TT / FF            49.2/42.4/40.7 46.6/41.4/40.5 48.6/43.6/44.0
+hold buffers, share of cell area             4.12%          4.07%          4.21%
+SLVT share of cells                          14.26%         15.28%         15.57%
+utilization at the floorplan                 54.67%         54.41%         54.41%
+static drop, worst rail                      0.54%          0.54%          0.54%
 data pins over a Liberty limit               none           none           none
 farthest output driver from its pin          3.06 um        3.06 um        3.06 um
-cells and cell area, macros left out         53,546, 7,310  54,893, 7,570  54,041, 7,593
+cells and cell area, macros left out         54,893, 7,570  54,041, 7,593  54,655, 7,646
 ============================================ ============== ============== ==============
 
 The write buffers and copy paths of the window (release 1.3) add 206 um2 of
@@ -692,9 +700,9 @@ fix. Placement, routing and timing show no strain from it: global routing
 has no overflow and the router leaves no violation. The worst paths into
 the lane macros and the window's registers are given in
 ``runs/signoff_15.rst``, section 3, and those of the atlas in
-``runs/signoff_17.rst``, section 3. The walk during the drain leaves the
-worst setup path at +4.1 ps at SS, from the walker's buffer register
-through the end of a walk into the atlas summary.
+``runs/signoff_17.rst``, section 3. In run signoff_20 the worst setup path,
++2.5 ps at SS, runs from the atlas's fetch register into the chip enable of
+atlas bank 2, whose clock pin arrives 21.0 ps before the registers' mean.
 
 Timing rests on the macros' typical-only views with a 10% derate, so every
 figure is an estimate, and so does the power figure, which rests on the

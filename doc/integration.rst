@@ -108,9 +108,9 @@ counted from its M9 pins inward. The macros' views are placeholders whose
 own power stands for no real SRAM, so 1.5 mW at full rate is added to each
 macro (36 mW over the 24), on top of the cells' power from the sign-off's
 power report. The drop figure holds only for macros that draw at most that
-much. In run signoff_18, with 68.7 mW in all including the macros'
+much. In run signoff_20, with 68.8 mW in all including the macros'
 36 mW, the sign-off reads 0.54% on VDD and 0.52% on VSS (the same in
-release 1.3, 0.55% and 0.47% at 67.8 mW in release 1.2, 1.21% and 1.16% at 145.8 mW in release 1.1). The chip's drop from its
+releases 1.3 and 1.4, 0.55% and 0.47% at 67.8 mW in release 1.2, 1.21% and 1.16% at 145.8 mW in release 1.1). The chip's drop from its
 supply pads to the block's M9 pins adds to the block's own and needs its
 own share of the chip's budget.
 
@@ -331,8 +331,8 @@ and polarity of each chain, with its first and last flop, are written by
 the stitch to ``scan_chains.tsv`` in the flow's results folder, and the
 order of every chain to ``scan_chains_order.tsv``. ``make scan-flush``
 shifts patterns through every chain of the routed netlist with the lengths
-and polarities of that file. In run signoff_18 chains 0 to 5 have 956 flops
-and do not invert, and chains 6 and 7 have 955 flops and invert, 7,646
+and polarities of that file. In run signoff_20 chains 0 to 4 have 956 flops
+and do not invert, and chains 5 to 7 have 955 flops and invert, 7,645
 scan flops in all.
 
 Each chain starts at a buffer beside ``scan_in[i]`` and ends at one beside
@@ -467,11 +467,11 @@ Port              Driver to pin Difference (ps)
 ``bs_tready``     4.30 um       +0.48 to +0.53
 ================= ============= ================
 
-On the views of run signoff_18, as on those of runs signoff_12, signoff_14
-and signoff_16 since the drivers stand beside their pins, every
-clock-to-output arc reads back within +0.26 ps at SS and at FF
-(``occ_data[5]`` and ``occ_data[29]``), setup and hold within 0.01 ps, and
-the read-back passes at both corners.
+On the views of run signoff_20, as on those of runs signoff_12 to
+signoff_18 since the drivers stand beside their pins, every
+clock-to-output arc reads back within +0.27 ps at SS and at FF
+(``occ_data[29]``), setup and hold within 0.01 ps, and the read-back
+passes at both corners.
 
 ``make handoff-readback-damaged`` adds 20 ps to the rising setup arc of
 ``bs_tvalid`` in a copy of the SS model. It fails unless that arc was
@@ -509,7 +509,7 @@ Integration must allow for the limits of the views below.
 6. The clock-to-output tables leave out the resistance of the wire from
    the port driver to the pin (section 10). With every output's driver
    within 5 um of its pin, that leaves an arc up to 0.30 ps optimistic at
-   5 fF (runs signoff_12, signoff_14, signoff_16 and signoff_18), against 5.02 ps on
+   5 fF (runs signoff_12 to signoff_20), against 5.02 ps on
    the views of release 1.0.
 7. The resets get a setup arc against ``clk`` that counts the clock tree,
    in place of the block's ``set_max_delay``. The chip must bound each
@@ -525,9 +525,10 @@ Integration must allow for the limits of the views below.
 12. Open Misses
 ===============
 
-Run signoff_18 gives SIGNOFF PASS, and every step of its ``make signoff``
-passes. The items below stay open in ``signoff/pending``. None of them
-changes a view or a figure of this document.
+Release 1.5 is not signed off. In run signoff_20 the sign-off command
+failed its mutant check over all modules alone, and every other step of
+``make signoff`` passed. The items below stay open in ``signoff/pending``.
+None of them changes a view or a figure of this document.
 
 =============================== ================================================
 Item                            Miss
@@ -539,4 +540,7 @@ and 6                           bench, expects four entries
 seed-5 coverage run             only the two empty bins of read data at
                                 distance 2 (rule 1 in lane 1, rule 2 in lane
                                 3), which other seeds reach
+mutants over all modules        25 of 30 caught against 26, the five
+                                survivors in logic that changes no output in
+                                any bench run
 =============================== ================================================

@@ -439,3 +439,104 @@ to WD-4). The setup margin fell from +23.7 to +4.1 ps, on a path from the
 walker's buffer register into the atlas summary. The seven drawn mutants
 that survive the sign-off's bench runs are those of release 1.3, and the
 weaknesses listed in section 1.5 still stand.
+
+6. Release 1.5
+==============
+
+6.1 Contents
+------------
+
+Release 1.5 is the design of commit 483ed6f. ``STATUS`` done is set at the
+``clk`` edge at which busy falls and holds until the next start, so that a
+read between a start and the next start sees busy or done (*ocd_engine:
+Interface*, sections 7.2 and 9); release 1.4 read 0x000 for one cycle at
+completion. The atlas walker goes from its idle state straight to the
+lowest written group of a new buffer, so that a change of cube takes eight
+cycles (*ocd_engine: Octree Occupancy Decoder Engine*, section 6.4); at
+``LOOKAHEAD`` 2 release 1.4 lost a cycle at some changes of cube, and two
+results one apart left 19 cycles apart. ``make status-edges``, ``make
+cube-rate`` and ``make slice-timing-mutants`` check both changes
+(``runs/slice_timing.rst``). The flow holds the output drivers from repair
+only after their input nets are repaired, because run signoff_19 stopped
+with RSZ-3006 at a held driver (``runs/signoff_19.rst``). The interface and
+the specification state fourteen points of behaviour that were false or
+open, and the accepted seed-5 coverage miss is limited to the two bins
+that its pending row names. The closing run is signoff_20
+(``runs/signoff_20.rst``), one ``make signoff FLOW_VARIANT=signoff20
+FLOW_CORES=12`` from a clean clone of commit 483ed6f.
+
+**The block is not signed off.** The mutant check over all modules fails,
+as section 6.2 gives.
+
+6.2 Sign-off verdict
+--------------------
+
+The closing run's sign-off command failed its mutant check over all
+modules alone, with 25 of 30 mutants caught against 26. The project's
+checks, the scan flush, the four-state check and the hand-off read-back
+passed.
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL ocd_engine (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The draw follows the text of each expression. The walker's idle test is
+now written as the existing signal ``walk_unwalked``, which took a caught
+mutant out of the draw, and the draw's new mutant, in the select of lane
+6's candidate probability word, changes no output in any bench run. The
+mutant check stands in ``signoff/pending``. Neither the design nor the draw
+was changed to remove a survivor.
+
+6.3 Figures
+-----------
+
+The figures of the closing run against the targets are given below, with
+release 1.4's for comparison. Timing rests on the macros' typical-only
+views with a 10% derate, and the power on their typical views and clock-pin
+energy.
+
+================================================ ==================== ============================== ========
+Target                                           Limit                signoff_20 (signoff_18)        Status
+================================================ ==================== ============================== ========
+cycles per node, workload at ``LOOKAHEAD`` 2     9 (requirements)     9.000000 (9.000000)            met
+cycles per node, workload at 3 to 6              8.0                  8.000 (8.000)                  met
+results one apart at a change of cube, at 2      18 cycles            18 (19)                        met
+latency, at 2 to 6                               18 cycles            18 (18)                        met
+``STATUS`` busy or done between starts           every read           every AXI edge (one missed)    met
+power, sustained workload at SS                  80 mW                68.8 mW (68.7 mW)              met
+cells at ``LOOKAHEAD`` 3, nearest 50,000         about 50,000         51,978 (52,056)                met
+setup, every mode and corner                     no negative slack    +2.5 ps (+4.1 ps)              met
+hold, every mode and corner                      no negative slack    +9.4 ps (+8.1 ps)              met
+insertion delay, SS / FF                         350 ps               307.8 / 193.2 ps               met
+skew with macro pins, SS / FF                    80 ps                48.3 / 31.3 ps                 met
+clock tree pin slew, SS / TT / FF                60 ps                48.6 / 43.6 / 44.0 ps          met
+hold buffers                                     under 10%            4.21% (4.07%)                  met
+SLVT share                                       25%                  15.57% (15.28%)                met
+utilization at the start                         53%                  54.41% (54.41%)                missed
+outline                                          27,434 um2           27,434 um2                     met
+static IR drop, VDD / VSS                        3%                   0.54% / 0.52%                  met
+DRC and LVS                                      clean                clean                          met
+scan flush, 8 chains                             no miss              no miss                        met
+coverage, lines / branches                       90%                  99.47% / 98.71%                met
+mutants, all / control                           26 of 30, 14 of 20   25 of 30, 17 of 20             missed
+output driver to its pin                         5 um                 3.06 um                        met
+hand-off read-back                               1 ps                 0.27 ps clock to output        met
+================================================ ==================== ============================== ========
+
+6.4 Open items
+--------------
+
+Four rows stand in ``signoff/pending``. ``ocd_engine:mutants:all``: 25 of
+30 mutants over all modules are caught against 26, and the five survivors
+act only in logic that no bench run reaches or that only opens a macro
+clock gate more often. ``utilization``: 54.41% at the floorplan on the
+locked outline. ``bench_lookahead_5_6``: the ``small_large`` run fails at
+``LOOKAHEAD`` 5 and 6 on a locked bench's four-entry queue check alone.
+``hazard_coverage_seed5``: the locked coverage run of seed 5 misses two
+rare forwarding bins that other seeds reach, and is accepted only with
+exactly those two empty. The status test reads every edge across the
+completion of a one-node slice at the root only, and the rate cases run at
+full rate only. The setup margin fell from +4.1 to +2.5 ps, on a path from
+the atlas's fetch register into atlas bank 2. The weaknesses listed in
+section 1.5 still stand.

@@ -1003,21 +1003,20 @@ workload run with the value given as ``+lookahead``. The exception is the
 small_large run at 5 and 6, because it checks an output queue of four
 entries and the queue then has five or six (section 9.5).
 
-Flat synthesis of the RTL with the write buffers of section 9.3 and the
-walk during the drain of section 6.4 gives the counts below (run
-synth_lookahead_5, with run signoff_17 at 3). They are Yosys's counts and
-include the 24 macros. The same RTL without the walk during the drain gave
-46,704 to 73,178 (run synth_lookahead_4). The counts move by a few percent
-between syntheses of slightly changed RTL.
+Flat synthesis of the RTL of release 1.5 gives the counts below (run
+synth_lookahead_6, with run signoff_20 at 3). They are Yosys's counts and
+include the 24 macros. The RTL of release 1.4 gave 50,271 to 71,453 (run
+synth_lookahead_5). The counts move by a few percent between syntheses of
+slightly changed RTL.
 
 =========== ========== ============
 LOOKAHEAD   Cells      Area (um2)
 =========== ========== ============
-2           50,271     12,917.6
-3           52,080     13,469.2
-4           57,470     14,116.3
-5           65,933     14,959.5
-6           71,453     15,606.3
+2           50,662     12,938.8
+3           52,002     13,469.2
+4           58,730     14,156.8
+5           62,678     14,818.5
+6           69,643     15,564.3
 =========== ========== ============
 
 9.7 Model check

@@ -58,6 +58,9 @@ signoff_16        GDS        23.7       0.0          8.6      0          0     7
 synth_lookahead_5 synthesis  --         --           --       --         --    6,540      52,056   --     14 min
 signoff_17        GDS        4.1        0.0          8.1      0          0     7,593      54,041   55.8%  73 min
 signoff_18        GDS        4.1        0.0          8.1      0          0     7,593      54,041   55.8%  73 min
+signoff_19        3_4        --         --           --       --         --    --         --       --     stopped
+synth_lookahead_6 synthesis  --         --           --       --         --    6,540      51,978   --     4 min
+signoff_20        GDS        2.5        0.0          9.4      0          0     7,646      54,655   56.0%  81 min
 ================= ========== ========== ============ ======== ========== ===== ========== ======== ====== =========
 
 Cell area and cells leave out the 24 macros (6,928.8 um2). In the placement
@@ -92,7 +95,11 @@ Run synth_lookahead_5 gives the count at ``LOOKAHEAD`` 3 of run
 signoff_17's own synthesis. Run signoff_17, the walk during the drain,
 failed only the sign-off's record group, whose figures it then re-recorded.
 Run signoff_18, the closing run of release 1.4, repeated it at the commit
-with that record, bit for bit, and passed.
+with that record, bit for bit, and passed. Run signoff_19, release 1.5's RTL
+with release 1.4's flow, stopped in placement at a port driver held from
+repair. Run synth_lookahead_6 gives the count at ``LOOKAHEAD`` 3 of run
+signoff_20's own synthesis. Run signoff_20, the closing run of release
+1.5, failed only the sign-off's mutant check over all modules.
 
 2. Continuous integration
 =========================

@@ -7,33 +7,37 @@ node, decoding one bin per cycle (one node every eight cycles, 106 M nodes/s
 at 850 MHz). It is a flat ASAP7 block of about 50,000 cells and 24 SRAM
 macros on a 181.440 x 151.200 um outline, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks. The clock enters at
-the southwest corner and is balanced across 7,200 flops and 40 macro clock
-pins.
+the southwest corner and is balanced across 7,649 flops and 40 macro clock
+pins (run signoff_20).
 
-![Routed design of run signoff_18: macros in grey, cells colored by unit, the clock tree above its leaves](runs/signoff_18.png)
+![Routed design of run signoff_20: macros in grey, cells colored by unit, the clock tree above its leaves](runs/signoff_20.png)
 
-Release 1.4 is the design of commit 9e44b56, built by run signoff_18, one
-`make signoff` from a clean clone of that commit on 12 threads. Its atlas
-walker may start on a buffer while the word queue drains into it, which,
-with release 1.3's reads in write cycles, takes the workload at LOOKAHEAD 2
-to 9.000000 cycles per node (9.000853 in release 1.3, 9.5006 in release
-1.2), the requirements' nine. Timing, the clock tree, power, IR drop,
-throughput at LOOKAHEAD 3, the outline, coverage, mutants, the output
-drivers and the read-back keep their release 1.2 targets, while the
-floorplan's utilization stays above its 53%. The run's sign-off step gives
-SIGNOFF PASS, and every other step of `make signoff` passes: the project's
-own checks (the utilization miss accepted as listed), the scan flush, the
-four-state check and the read-back of the hand-off views. Three items stay
-open in `signoff/pending`, as listed below: the floorplan's utilization
-(54.41% against 53% on the locked outline), every bench run at LOOKAHEAD 5
-and 6 (a locked bench's queue check), and the locked seed-5 coverage run.
-`git checkout 8fc31bd && make signoff` rebuilds release 1.3, `git checkout
-1e455e8 && make signoff` release 1.2, and `git checkout 90c0251 && make
-signoff` release 1.1.
+Release 1.5 is the design of commit 483ed6f, built by run signoff_20, one
+`make signoff` from a clean clone of that commit on 12 threads. It is not
+signed off. Its `STATUS` register shows done from the edge at which busy
+falls, so a read between a start and the next start always sees one of
+them, and its atlas walker changes cube in eight cycles, so that at
+LOOKAHEAD 2 no two results one apart leave more than 18 cycles apart in
+the full-rate cases of `make cube-rate`. The flow holds
+the output drivers from repair only after their input nets are repaired.
+The run's sign-off step failed its mutant check over all modules alone,
+with 25 of 30 mutants caught against 26: the edit of the walker took a
+caught mutant out of the command's draw, and the draw's new mutant changes
+no output in any bench run (`runs/signoff_20.rst`, section 3). Every other check of the command and
+every other step of `make signoff` passed: the project's own checks (the
+utilization miss accepted as listed), the scan flush, the four-state check
+and the read-back of the hand-off views. Four items stay open in
+`signoff/pending`, as listed below: the mutant check, the floorplan's
+utilization (54.41% against 53% on the locked outline), every bench run at
+LOOKAHEAD 5 and 6 (a locked bench's queue check), and the locked seed-5
+coverage run. `git checkout 9e44b56 && make signoff` rebuilds release 1.4,
+which was signed off, `git checkout 8fc31bd && make signoff` release 1.3,
+`git checkout 1e455e8 && make signoff` release 1.2, and `git checkout
+90c0251 && make signoff` release 1.1.
 
 ## Targets and results
 
-Every figure below comes from run signoff_18 at commit 9e44b56, unless the
+Every figure below comes from run signoff_20 at commit 483ed6f, unless the
 row names another. Timing rests on the macros' typical-only views with a
 10% derate, so it is an estimate. Setup and hold are the sign-off
 command's, in modes func and shift at SS, TT and FF, with extracted
@@ -41,38 +45,49 @@ parasitics and 5% OCV.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells, LOOKAHEAD set nearest 50,000 within 3 to 6 | about 50,000 | 52,056 at LOOKAHEAD 3 (54,283 in release 1.3, 53,369 in release 1.2); 50,271 at 2, 57,470 at 4, with macros | signoff_18, synth_lookahead_5 | met |
-| Cycles per node, sustained workload at LOOKAHEAD 3 | 8.0 | 8.000 (8.000 at 4, 5 and 6) | signoff_18 (bench `test=workload`), `make lookahead-sweep` | met |
+| Cells, LOOKAHEAD set nearest 50,000 within 3 to 6 | about 50,000 | 51,978 at LOOKAHEAD 3 (52,056 in release 1.4, 54,283 in release 1.3); 50,662 at 2, 58,730 at 4 in Yosys's count with macros | signoff_20, synth_lookahead_6 | met |
+| Cycles per node, sustained workload at LOOKAHEAD 3 | 8.0 | 8.000 (8.000 at 4, 5 and 6) | signoff_20 (bench `test=workload`), `make lookahead-sweep` | met |
 | Cycles per node at LOOKAHEAD 2 | 9 (requirements) | 9.000000 (9.000853 in release 1.3, 9.5006 in release 1.2), no cycle above nine by any cause | `make lookahead-sweep` | met |
-| Latency from handshake or cube close | 18 cycles | 18 at every LOOKAHEAD from 2 to 6 | signoff_18 (bench), `make lookahead-sweep` | met |
-| Power, sustained workload at SS, 1.5 mW per macro added | at most 80 mW (release 1.2) | 68.7 mW (67.8 mW in release 1.2); an estimate on the macros' typical views and clock-pin energy | signoff_18 | met |
-| Setup, every mode and corner | no negative slack | +4.1 ps (func, SS; +23.7 ps in release 1.3) | signoff_18 | met |
-| Hold, every mode and corner | no negative slack | +8.1 ps (shift, FF) | signoff_18 | met |
-| Insertion delay, port to every flop and macro pin, through the gates | at most 350 ps | 308.6 ps SS, 188.5 ps FF | signoff_18 (`make checks`) | met |
-| Tree built for (plan) | at most 310 ps at SS | 308.6 ps at the latest sink | signoff_18 (`make checks`) | met |
-| Skew with macro clock pins | at most 80 ps | 46.4 ps SS, 29.8 ps FF | signoff_18 (`make checks`) | met |
-| Port registers from their clock's mean | within 30 ps | 13.7 ps | signoff_18 (`make checks`) | met |
-| Macro clock pins placed by their own path slacks (plan) | within the skew limit | 13.0 ps before to 19.3 ps after the registers' mean at SS; least macro input setup +7.1 ps (SS), hold +13.2 ps (FF) | signoff_18 (`make checks`), signoff_17 (`make macro-slacks`) | met |
-| Clock slew at every tree pin, gates and gated pins included, each corner and mode | 60 ps (SDC) | 46.6 ps SS, 41.4 ps TT, 40.5 ps FF | signoff_18 (`make checks`) | met |
-| Data slew and capacitance, Liberty | no pin over | none | signoff_18 | met |
-| Hold buffers | under 10% of cell area | 4.07% | signoff_18 (`make checks`) | met |
-| SLVT share of cells | at most 25% | 15.28% | signoff_18 (`make checks`) | met |
-| Utilization at the start | 53% | 54.41% at the floorplan (54.67% in release 1.3, 53.83% in release 1.2), on the outline fixed at RTL freeze | signoff_18 (`make checks`) | missed, pending |
-| Outline | 27,434 um2 (locked) | 181.440 x 151.200 um | signoff_18 | met |
-| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 0.54% VDD, 0.52% VSS | signoff_18 | met |
-| Layers: signals on M1 to M7, power on M8 and M9 | M8 and M9 for power | signals on M2 to M7, power straps on M9 only | signoff_18 (sign-off routing and grid), `make place-check` | met |
-| Global-route overflow | 0 | 0 | signoff_18 | met |
-| DRC and LVS (sign-off command) | none | none | signoff_18 | met |
-| Scan flush of 8 chains | no miss | no miss | signoff_18 (`make scan-flush`) | met |
-| Shift hold at the core to AXI chain hops, FF | 10 ps or a lockup latch | 8 hops, none under 10 ps | signoff_18 (`make checks`) | met |
-| Four-state reset check | no unknown output | none | signoff_18 (`make xcheck`) | met |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; hand mutants of the window's reads in write cycles: 10 of 12 caught, the other 2 change no behaviour (`make window-mutants`); of the walker's drain rules: 3 of 6 caught, the other 3 change no behaviour in any run (`make walk-drain-mutants`) | signoff_18 | met |
-| RTL line and branch coverage | 90% | 99.47%, 98.72% | signoff_18 | met |
+| Results one apart at a change of cube, full rate | 18 cycles at LOOKAHEAD 2, 8 per result at 3 to 6 | 18 and 8 in five cases of dense cubes, the queue's drain and one-node cubes (19 at 2 in release 1.4) | `make cube-rate` | met |
+| Latency from handshake or cube close | 18 cycles | 18 at every LOOKAHEAD from 2 to 6 | signoff_20 (bench), `make lookahead-sweep` | met |
+| `STATUS` between a start and the next start | busy or done at every read | 0x001 to h+19 and 0x002 from h+20 at every AXI edge, in both phases (0x000 at h+20 in release 1.4) | `make status-edges` | met |
+| Power, sustained workload at SS, 1.5 mW per macro added | at most 80 mW (release 1.2) | 68.8 mW (67.8 mW in release 1.2); an estimate on the macros' typical views and clock-pin energy | signoff_20 | met |
+| Setup, every mode and corner | no negative slack | +2.5 ps (func, SS; +4.1 ps in release 1.4) | signoff_20 | met |
+| Hold, every mode and corner | no negative slack | +9.4 ps (func and shift, FF) | signoff_20 | met |
+| Insertion delay, port to every flop and macro pin, through the gates | at most 350 ps | 307.8 ps SS, 193.2 ps FF | signoff_20 (`make checks`) | met |
+| Tree built for (plan) | at most 310 ps at SS | 307.8 ps at the latest sink | signoff_20 (`make checks`) | met |
+| Skew with macro clock pins | at most 80 ps | 48.3 ps SS, 31.3 ps FF | signoff_20 (`make checks`) | met |
+| Port registers from their clock's mean | within 30 ps | 14.0 ps | signoff_20 (`make checks`) | met |
+| Macro clock pins placed by their own path slacks (plan) | within the skew limit | 21.0 ps before to 16.2 ps after the registers' mean at SS; least macro input setup +2.5 ps (SS), hold +11.8 ps (FF) | signoff_20 (`make checks`, `make macro-slacks`) | met |
+| Clock slew at every tree pin, gates and gated pins included, each corner and mode | 60 ps (SDC) | 48.6 ps SS, 43.6 ps TT, 44.0 ps FF | signoff_20 (`make checks`) | met |
+| Data slew and capacitance, Liberty | no pin over | none | signoff_20 | met |
+| Hold buffers | under 10% of cell area | 4.21% | signoff_20 (`make checks`) | met |
+| SLVT share of cells | at most 25% | 15.57% | signoff_20 (`make checks`) | met |
+| Utilization at the start | 53% | 54.41% at the floorplan (54.67% in release 1.3, 53.83% in release 1.2), on the outline fixed at RTL freeze | signoff_20 (`make checks`) | missed, pending |
+| Outline | 27,434 um2 (locked) | 181.440 x 151.200 um | signoff_20 | met |
+| Static IR drop per rail, 1.5 mW per macro added | at most 3% | 0.54% VDD, 0.52% VSS | signoff_20 | met |
+| Layers: signals on M1 to M7, power on M8 and M9 | M8 and M9 for power | signals on M2 to M7, power straps on M9 only | signoff_20 (sign-off routing and grid), `make place-check` | met |
+| Global-route overflow | 0 | 0 | signoff_20 | met |
+| DRC and LVS (sign-off command) | none | none | signoff_20 | met |
+| Scan flush of 8 chains | no miss | no miss | signoff_20 (`make scan-flush`) | met |
+| Shift hold at the core to AXI chain hops, FF | 10 ps or a lockup latch | 8 hops, none under 10 ps | signoff_20 (`make checks`) | met |
+| Four-state reset check | no unknown output | none | signoff_20 (`make xcheck`) | met |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 25 of 30 (26 in release 1.4), 17 of 20; hand mutants of the window's reads in write cycles: 10 of 12 caught, the other 2 change no behaviour (`make window-mutants`); of the walker's drain rules: 3 of 6 caught, the other 3 change no behaviour in any run (`make walk-drain-mutants`); of `STATUS` and the walker's change of buffer: 3 of 3 (`make slice-timing-mutants`) | signoff_20 | missed, pending |
+| RTL line and branch coverage | 90% | 99.47%, 98.71% | signoff_20 | met |
 | Window model check | no error | no error at two and three slots, 3,350,450 and 8,395,311 states | `make model` | met |
-| Output driver to its pin | at most 5 um | 3.06 um (`axil_rdata[0]`), none over | signoff_18 (`make check-port-drivers`) | met |
-| Hand-off read-back, Liberty against the flat block | within 1 ps | setup and hold 0.01 ps; clock to output +0.26 ps (SS and FF) | signoff_18 (`make handoff`) | met |
+| Output driver to its pin | at most 5 um | 3.06 um (`axil_rdata[0]`), none over | signoff_20 (`make check-port-drivers`) | met |
+| Hand-off read-back, Liberty against the flat block | within 1 ps | setup and hold 0.01 ps; clock to output +0.27 ps (SS and FF) | signoff_20 (`make handoff`) | met |
 
 ## Closed and open
+
+Closed in release 1.5, each by the run or test named:
+
+- `STATUS` at completion: done is set at the `clk` edge at which busy falls and holds until the next start, so every read between a start and the next start sees busy or done (*ocd_engine: Interface*, sections 7.2 and 9). `make status-edges` reads `STATUS` and the counts with a handshake at every AXI edge across the completion of a one-node slice, at LOOKAHEAD 2, 3 and 6, in both phases of `axi_clk`, with and without a refused start: 0x001 up to h+19 and 0x002 from h+20, where release 1.4 read 0x000 at h+20, and every count equals its final value from the edge at which busy falls.
+- The walker's change of buffer: from `WALK_IDLE` the walker goes straight to the lowest written group of its new buffer, so a change of cube takes eight cycles (*ocd_engine: Octree Occupancy Decoder Engine*, section 6.4). `make cube-rate` runs five single-depth slices of dense cubes at full rate, the case of review row SR-4 and one-node cubes among them, at LOOKAHEAD 2 to 6: no two results one apart leave more than 18 cycles apart at 2 (19 in four of the five on release 1.4's RTL), and no gap exceeds 8 at 3 to 6. `make lookahead-sweep` keeps 9.000000 cycles per node at 2, 8.000 at 3 to 6 and 18 cycles of latency.
+- Checks of the change: `make slice-timing-mutants` catches release 1.4's `STATUS` read, a count one cycle late and release 1.4's walker, each on the runs named for it (`runs/slice_timing.rst`).
+- The output drivers are held from repair only after their input nets are repaired, since the resizer stopped at a held driver on release 1.5's netlist (`runs/signoff_19.rst`).
+- The seed-5 coverage miss is accepted only for the two bins that its pending row names: `make hazard-coverage-listed` reads them from the row, and `make hazard-coverage-listed-probe` shows it failing on a log with a third empty bin.
+- *ocd_engine: Interface* and the specification state release 1.4's behaviour at fourteen points that were false or open: core resets that meet a command or a bin, the order of held accesses, cycles after an edge, the child-node generator's rules, `node_error`, `current_depth`, `first_depth` above `last_depth`, unlisted addresses, and the conditions of the latency and rate figures.
 
 Closed in release 1.4, each by the run or test named:
 
@@ -102,11 +117,12 @@ Closed in release 1.0: static IR drop (the macro grid), data slew (RV-4), the AX
 
 Open, in `signoff/pending` with its figure and cause:
 
+- `ocd_engine:mutants:all`: the sign-off command's mutants over all modules catch 25 of 30 against 26 (26 in release 1.4). Release 1.5 writes the walker's idle test as the existing signal `walk_unwalked`, which took a caught mutant out of the draw, and the draw's new mutant, in the select of lane 6's candidate probability word, acts only in a cycle in which lanes 2 to 7 never load their staged word. The other four survivors are release 1.4's (below). No bench run at other seeds catches any of the five, and neither the design nor the draw was changed to remove one (`runs/signoff_20.rst`, section 3).
 - `utilization`: 54.41% at the floorplan against 53% within 1 point (54.67% in release 1.3), on the outline that the locked limits fix, after the window's write buffers and copy paths of release 1.3 added 206 um2 of synthesized logic. No attempt was made to recover the area. The requirements give 53% as the starting utilization from which the outline was fixed at RTL freeze, and the outline is unchanged.
 - `bench_lookahead_5_6`: every bench run passes at LOOKAHEAD 2, 3 and 4, and at 5 and 6 all but `small_large`, which checks a four-entry output queue in a locked bench while the queue holds LOOKAHEAD entries above 4 (`make lookahead-bench-all`).
 - `hazard_coverage_seed5`: the locked coverage run of seed 5 misses two rare bins of read data at distance 2 (rule 1 in lane 1, rule 2 in lane 3), which other seeds reach. `make hazard-coverage-listed` accepts the run only when its empty reachable bins are exactly the ones that the row names, and `make hazard-coverage-seeds` judges seeds 5 and 1 together and passes.
 
-Weaknesses that stand without a row: the walker's drain rules 2 to 4 never act in any bench run and stay in as guards, and rule 1 acts only in the directed cases at LOOKAHEAD 3 with the output held, where only the walk checker sees it left out (*ocd_engine: Design Review*, WD-1 to WD-4); the worst setup path, +4.1 ps at SS, runs from the walker's buffer register into the atlas summary; the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); seven drawn mutants survive the sign-off's bench runs (`runs/write_cycles.rst`, section 6): a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read; a gate's test enable, lane 0's `map_pending` inverted, lane 1's `map_pending` without its reset and lane 0's `prob_pending` stuck at 1, which only open a macro clock gate in more cycles; the load condition of lane 7's held entry index, whose value is the same in the cycle before the write; and the reset term of lane 4's map request, which only the core reset bench catches; since every map read is now issued at its patterns' arrival, the map request path of the window (`map_wait` and its grant) never acts in any bench run, and the two window hand mutants in it change no behaviour; of the three reset terms on the lane read enables, only the one on arriving patterns can be observed; the window model has no resets, so the reset rule rests on the core reset bench; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read in release 1.2, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; `make gate-activity` judges the atlas gates' bound on the workload and reset runs only, since the hazards and small_large runs open them up to 8.1 times per access; no check of a gated register group's reset was written, because no group is gated; the gate search is written twice, in `flow/gate_place.tcl` and `flow/cts_prepare.tcl`; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
+Weaknesses that stand without a row: `make status-edges` reads every edge across the completion of a one-node slice at the root only, not of a slice that ends on a depth without nodes, of several depths or across a core reset; `make cube-rate` runs at full rate only, no proof bounds every change of the walker's buffer at eight cycles, and its changes after the queue's drain and around one-node cubes lost no cycle on release 1.4's RTL either, so they guard the fix without having shown the fault (`runs/slice_timing.rst`, section 5); the walker's drain rules 2 to 4 never act in any bench run and stay in as guards, and rule 1 acts only in the directed cases at LOOKAHEAD 3 with the output held, where only the walk checker sees it left out (*ocd_engine: Design Review*, WD-1 to WD-4); the worst setup path, +2.5 ps at SS, runs from the atlas's fetch register into the chip enable of atlas bank 2, whose clock pin arrives 21.0 ps before the registers' mean; the bench never keeps a cube by the one-node list's `load_reached` flag alone, and one release rule shows only through an RTL assertion (*ocd_engine: Design Review*, TR-1 and TR-2); five interface cases have no bench check (`doc/interface.rst`); eight drawn mutants survive the sign-off's bench runs (`runs/write_cycles.rst`, section 6, and `runs/signoff_20.rst`, section 3): bit 1 of lane 6's `stage_source` stuck at 1 in the select of its candidate word, which acts only in a cycle in which lanes 2 to 7 never load their staged word; a constant bit in the reset write of the decoder's first window word, which the first load after every reset or start overwrites before it is read; a gate's test enable, lane 0's `map_pending` inverted, lane 1's `map_pending` without its reset and lane 0's `prob_pending` stuck at 1, which only open a macro clock gate in more cycles; the load condition of lane 7's held entry index, whose value is the same in the cycle before the write; and the reset term of lane 4's map request, which only the core reset bench catches; since every map read is now issued at its patterns' arrival, the map request path of the window (`map_wait` and its grant) never acts in any bench run, and the two window hand mutants in it change no behaviour; of the three reset terms on the lane read enables, only the one on arriving patterns can be observed; the window model has no resets, so the reset rule rests on the core reset bench; the macro gates open in more cycles than their ports are used (13.9% against 4.3% for an atlas bank, 23.5% against 14.3% for a probability read in release 1.2, `make gate-activity`); `test_mode` on the gates' test pins hides their enable logic from capture, which matters only for ATPG, which the project does not run; `make gate-activity` judges the atlas gates' bound on the workload and reset runs only, since the hazards and small_large runs open them up to 8.1 times per access; no check of a gated register group's reset was written, because no group is gated; the gate search is written twice, in `flow/gate_place.tcl` and `flow/cts_prepare.tcl`; the SRAM views are typical-only, so every timing figure is an estimate; the M9 grid's offset is tied to the register files' places, so a macro move needs it set again; `make check-port-drivers` measures straight-line distance, not routed length; the sign-off's DRC runs on 61 of the die's 304 windows.
 
 ## Tools
 
@@ -123,18 +139,20 @@ testbench run, the forwarding and one-node list coverage, the four-state
 reset check, the macro gate checks, the checks of reads in write cycles
 (the LOOKAHEAD sweep, their coverage, the core reset bench and the read
 check's probe), the walk during the queue drain (its directed cases, checker
-and mutants), and checks that the committed test cases match their
+and mutants), `STATUS` at completion and the result rate at changes of cube
+(with their mutants), and checks that the committed test cases match their
 generator.
 
 | Target | What it does |
 |---|---|
-| `make test` | model tests, bench runs, forwarding and list coverage, four-state reset check, gate checks, checks of reads in write cycles and of the walk during the drain, test cases |
+| `make test` | model tests, bench runs, forwarding and list coverage, four-state reset check, gate checks, checks of reads in write cycles, of the walk during the drain and of slice timing, test cases |
 | `make model` | Murphi model check of the lookahead window at two and three slots (outside CI) |
 | `make lookahead-sweep` | workload at every LOOKAHEAD from 2 to 6 and every bench run at 2 and 3, with the cycles above the budget by cause |
 | `make lookahead-bench-all` | every bench run at LOOKAHEAD 4, 5 and 6 (outside CI) |
 | `make write-cycle-coverage`, `make core-reset-tables` | coverage of reads in write cycles; core resets in mid-traffic with the tables read back |
 | `make window-mutants` | hand mutants of the window's reads in write cycles (outside CI) |
 | `make walk-drain`, `make walk-drain-mutants` | directed cases of the walk during the queue drain at LOOKAHEAD 2 and 3, with the walk checker and the rule counts; mutants of the walker's drain rules |
+| `make status-edges`, `make cube-rate`, `make slice-timing-mutants` | `STATUS` and the counts read at every AXI edge across a slice's completion; result gaps at changes of cube at LOOKAHEAD 2 to 6; mutants of both |
 | `make window-paths`, `make gate-slacks`, `make macro-slacks` | worst paths into the lane macros and the window's registers, gate enable slacks, macro path slacks (reports) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make sim` | every bench run of `design.json` in Verilator |
@@ -180,6 +198,9 @@ passes with the row still there.
 | No node issues while a queued word lies at or below its limit word; drain rule counts | `tb/walk_drain_check.sv`, `tb/walk_drain.py` (`make walk-drain`, `make walk-drain-judge-probe`) |
 | Forwarding coverage over two seeds | `tb/hazard_seeds.py` (`make hazard-coverage-seeds`) |
 | Empty bins of the seed-5 coverage run against its pending row | `tb/hazard_listed.py` (`make hazard-coverage-listed`, `make hazard-coverage-listed-probe`) |
+| `STATUS` shows busy or done at every read across completion, and no count is read out of step with busy | `tb/slice_timing_tb.sv` (`make status-edges`) |
+| Results one apart within 18 cycles at LOOKAHEAD 2, and within 8 at 3 to 6, at changes of cube | `tb/slice_timing_tb.sv` (`make cube-rate`), `model/make_timing_cases.py` |
+| Mutants of `STATUS`, a count and the walker's change of buffer caught by the two checks above | `tb/slice_timing_mutants.py` (`make slice-timing-mutants`) |
 
 ## Documents
 
@@ -193,6 +214,15 @@ findings and their tests; `doc/release_notes.rst` records each release;
 `runs/` holds the run table and a record of each run.
 
 ## Releases
+
+Release 1.5 is the design of commit 483ed6f, built by run signoff_20
+(`runs/signoff_20.rst`), one clean `make signoff` at that commit on 12
+threads. It is not signed off: the sign-off command's verdict was
+`SIGNOFF FAIL ocd_engine (not signed off): 27 passed; failed: mutants; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults`, on the mutant
+check over all modules alone, and every other step of `make signoff`
+passed. Run signoff_19, the same RTL with release 1.4's flow at commit
+5262699, stopped in placement (`runs/signoff_19.rst`).
 
 Release 1.4 is the design of commit 9e44b56, built by run signoff_18
 (`runs/signoff_18.rst`), one clean `make signoff` at that commit on 12
