@@ -10,13 +10,14 @@ help:
 	@echo "targets: test model model-test cases sim hazard-coverage list-coverage xcheck gate-activity synth place place-check"
 	@echo "         lookahead-sweep lookahead-bench-all write-cycle-coverage core-reset-tables window-mutants"
 	@echo "         walk-drain walk-drain-mutants status-edges cube-rate slice-timing-mutants"
+	@echo "         window-invariants window-invariants-probe"
 	@echo "         gds checks scan-flush handoff signoff"
 
 # Test command of the README and of CI
 test: model-test sim hazard-coverage-listed hazard-coverage-listed-probe list-coverage xcheck gate-check-probe \
 	gate-activity gate-activity-probe read-write-probe lookahead-sweep write-cycle-coverage write-cycle-coverage-probe \
 	core-reset-tables core-reset-probe walk-drain walk-drain-judge-probe walk-drain-mutants status-edges cube-rate \
-	slice-timing-mutants
+	slice-timing-mutants window-invariants window-invariants-probe
 	python3 model/make_cases.py --check
 
 .PHONY: help test
@@ -30,6 +31,7 @@ include tb/write_cycle.mk
 include tb/read_write.mk
 include tb/lookahead.mk
 include tb/window_mutants.mk
+include tb/window_invariants.mk
 include tb/walk_drain.mk
 include tb/slice_timing.mk
 include flow/flow.mk

@@ -1,13 +1,14 @@
 // ============================================================================
 // window_invariants.sv
-// Window invariants behind two redundant terms
+// Window invariants behind three redundant terms
 // ============================================================================
 
 module window_invariants (
   input logic       clk,
   input logic       core_reset,
   input logic       pat_valid,
-  input logic [7:0] lane_write
+  input logic [7:0] lane_write,
+  input logic [2:0] next_lane
 );
 
   // Pattern spacing
@@ -35,6 +36,13 @@ module window_invariants (
       if (!core_reset) begin
         no_request_beside_held_write: assert (!(lanes[l].held_write && ((|lanes[l].map_wait) || pat_valid)));
         writer_read_issued: assert (!lane_write[l] || lanes[l].prob_issued[lanes[l].writer]);
+
+        // A lane from 2 up stages its node's word by bin 0 and takes any rule 3
+        // re-read at least four cycles before the cycle that selects it, so it
+        // never stages in that cycle.
+        if (l >= 2) begin
+          no_stage_in_select_cycle: assert (!(lanes[l].stage_load && next_lane == 3'(l)));
+        end
       end
     end
   end
@@ -45,5 +53,6 @@ bind lookahead_window window_invariants window_invariants_probe (
   .clk        (clk),
   .core_reset (core_reset),
   .pat_valid  (pat_valid),
-  .lane_write (lane_write)
+  .lane_write (lane_write),
+  .next_lane  (next_lane)
 );
