@@ -484,8 +484,11 @@ passed.
 The draw follows the text of each expression. The walker's idle test is
 now written as the existing signal ``walk_unwalked``, which took a caught
 mutant out of the draw, and the draw's new mutant, in the select of lane
-6's candidate probability word, changes no output in any bench run. The
-mutant check stands in ``signoff/pending``. Neither the design nor the draw
+6's candidate probability word, changes no output in any bench run.
+``make window-invariants`` asserts in every bench run that lanes 2 to 7
+never load their staged word in the cycle that selects their probability,
+the only cycle in which that select acts. The mutant check stands in
+``signoff/pending``. Neither the design nor the draw
 was changed to remove a survivor.
 
 6.3 Figures

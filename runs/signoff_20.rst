@@ -117,8 +117,8 @@ The five survivors over all modules change no output in any bench run:
   its next probability. Bins 1 to 7 of a node follow bin 0 on consecutive
   cycles, a lane stages the next node's word at its own write or at the
   latest in the cycle of bin 0, and a re-read after a rule 3 hit returns
-  within four cycles of the write, so lanes 2 to 7 never stage in that
-  cycle.
+  two cycles after the lane's write, at least four cycles before that
+  cycle, so lanes 2 to 7 never stage in it.
 
 No run of the locked bench with other seeds caught either of the two
 newest survivors. The command's mutated build passed with the lane 6
@@ -128,9 +128,15 @@ mutant on in ``+test=coverage`` at seeds 1 to 9, ``stalls`` at seeds 3 to
 4 reset term on in ``resets`` at seeds 1 to 40 in both phases of
 ``axi_clk``. A build of the RTL that prints every cycle in which a
 lane stages in its selection cycle showed it in lane 0 alone, over the
-twelve bench runs and the coverage runs of seeds 1 and 5. Neither the
-design nor the draw was changed, so the check stays failed and is listed
-in ``signoff/pending``.
+twelve bench runs and the coverage runs of seeds 1 and 5. ``make
+window-invariants``, part of ``make test``, now asserts in every bench run
+of the sign-off that lanes 2 to 7 never stage in that cycle
+(``no_stage_in_select_cycle``) and passes all twelve runs, and ``make
+window-invariants-probe`` shows the assertion failing first on a copy of
+the RTL in which lane 6 stages only in that cycle, a copy that the bench
+alone passes. The assertion holds in the runs and is no proof. Neither
+the design nor the draw was changed, so the check stays failed and is
+listed in ``signoff/pending``.
 
 4. Not checked
 ==============

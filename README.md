@@ -117,7 +117,7 @@ Closed in release 1.0: static IR drop (the macro grid), data slew (RV-4), the AX
 
 Open, in `signoff/pending` with its figure and cause:
 
-- `ocd_engine:mutants:all`: the sign-off command's mutants over all modules catch 25 of 30 against 26 (26 in release 1.4). Release 1.5 writes the walker's idle test as the existing signal `walk_unwalked`, which took a caught mutant out of the draw, and the draw's new mutant, in the select of lane 6's candidate probability word, acts only in a cycle in which lanes 2 to 7 never load their staged word. The other four survivors are release 1.4's (below). No bench run at other seeds catches any of the five, and neither the design nor the draw was changed to remove one (`runs/signoff_20.rst`, section 3).
+- `ocd_engine:mutants:all`: the sign-off command's mutants over all modules catch 25 of 30 against 26 (26 in release 1.4). Release 1.5 writes the walker's idle test as the existing signal `walk_unwalked`, which took a caught mutant out of the draw, and the draw's new mutant, in the select of lane 6's candidate probability word, acts only in a cycle in which lanes 2 to 7 never load their staged word, which `make window-invariants` asserts in every bench run. The other four survivors are release 1.4's (below). No bench run at other seeds catches any of the five, and neither the design nor the draw was changed to remove one (`runs/signoff_20.rst`, section 3).
 - `utilization`: 54.41% at the floorplan against 53% within 1 point (54.67% in release 1.3), on the outline that the locked limits fix, after the window's write buffers and copy paths of release 1.3 added 206 um2 of synthesized logic. No attempt was made to recover the area. The requirements give 53% as the starting utilization from which the outline was fixed at RTL freeze, and the outline is unchanged.
 - `bench_lookahead_5_6`: every bench run passes at LOOKAHEAD 2, 3 and 4, and at 5 and 6 all but `small_large`, which checks a four-entry output queue in a locked bench while the queue holds LOOKAHEAD entries above 4 (`make lookahead-bench-all`).
 - `hazard_coverage_seed5`: the locked coverage run of seed 5 misses two rare bins of read data at distance 2 (rule 1 in lane 1, rule 2 in lane 3), which other seeds reach. `make hazard-coverage-listed` accepts the run only when its empty reachable bins are exactly the ones that the row names, and `make hazard-coverage-seeds` judges seeds 5 and 1 together and passes.
@@ -140,7 +140,7 @@ reset check, the macro gate checks, the checks of reads in write cycles
 (the LOOKAHEAD sweep, their coverage, the core reset bench and the read
 check's probe), the walk during the queue drain (its directed cases, checker
 and mutants), `STATUS` at completion and the result rate at changes of cube
-(with their mutants), and checks that the committed test cases match their
+(with their mutants), the window's invariants in every bench run, and checks that the committed test cases match their
 generator.
 
 | Target | What it does |
@@ -152,6 +152,7 @@ generator.
 | `make write-cycle-coverage`, `make core-reset-tables` | coverage of reads in write cycles; core resets in mid-traffic with the tables read back |
 | `make window-mutants` | hand mutants of the window's reads in write cycles (outside CI) |
 | `make walk-drain`, `make walk-drain-mutants` | directed cases of the walk during the queue drain at LOOKAHEAD 2 and 3, with the walk checker and the rule counts; mutants of the walker's drain rules |
+| `make window-invariants` | every bench run with the window's invariants bound, and a probe that fails the newest |
 | `make status-edges`, `make cube-rate`, `make slice-timing-mutants` | `STATUS` and the counts read at every AXI edge across a slice's completion; result gaps at changes of cube at LOOKAHEAD 2 to 6; mutants of both |
 | `make window-paths`, `make gate-slacks`, `make macro-slacks` | worst paths into the lane macros and the window's registers, gate enable slacks, macro path slacks (reports) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -201,6 +202,7 @@ passes with the row still there.
 | `STATUS` shows busy or done at every read across completion, and no count is read out of step with busy | `tb/slice_timing_tb.sv` (`make status-edges`) |
 | Results one apart within 18 cycles at LOOKAHEAD 2, and within 8 at 3 to 6, at changes of cube | `tb/slice_timing_tb.sv` (`make cube-rate`), `model/make_timing_cases.py` |
 | Mutants of `STATUS`, a count and the walker's change of buffer caught by the two checks above | `tb/slice_timing_mutants.py` (`make slice-timing-mutants`) |
+| Invariants behind the window's inert terms in every bench run: patterns two cycles apart, no map request beside a held write, the writer's read issued, no stage in a lane's select cycle from lane 2 up | `tb/window_invariants.sv` (`make window-invariants`, `make window-invariants-probe`) |
 
 ## Documents
 
