@@ -488,7 +488,16 @@ mutant out of the draw, and the draw's new mutant, in the select of lane
 ``make window-invariants`` asserts in every bench run that lanes 2 to 7
 never load their staged word in the cycle that selects their probability,
 the only cycle in which that select acts. The mutant check stands in
-``signoff/pending``. Neither the design nor the draw
+``signoff/pending``.
+
+``signoff run signoff/ocd_engine.toml --release`` on the closing run's
+database, at commit e4d4fa1, which holds this release's first records,
+gave the verdict below. The lock check passed in it, and the mutant check
+failed as in the run, since a release admits no pending row.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ocd_engine (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults Neither the design nor the draw
 was changed to remove a survivor.
 
 6.3 Figures

@@ -226,6 +226,9 @@ check over all modules alone, and every other step of `make signoff`
 passed. Run signoff_19, the same RTL with release 1.4's flow at commit
 5262699, stopped in placement (`runs/signoff_19.rst`).
 
+- `signoff run signoff/ocd_engine.toml --release` on signoff_20's database,
+  at commit e4d4fa1, which holds this release's first records: `SIGNOFF FAIL ocd_engine (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults`. The lock passed in it, and the mutant check failed as in the run, since a release admits no pending row.
+
 Release 1.4 is the design of commit 9e44b56, built by run signoff_18
 (`runs/signoff_18.rst`), one clean `make signoff` at that commit on 12
 threads, whose every step passed, with the sign-off command's verdict
