@@ -45,7 +45,7 @@ parasitics and 5% OCV.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Cells, LOOKAHEAD set nearest 50,000 within 3 to 6 | about 50,000 | 51,978 at LOOKAHEAD 3 (52,056 in release 1.4, 54,283 in release 1.3); 50,662 at 2, 58,730 at 4 in Yosys's count with macros | signoff_20, synth_lookahead_6 | met |
+| Cells, LOOKAHEAD set nearest 50,000 within 3 to 6 | about 50,000 | 51,978 at LOOKAHEAD 3 in the sign-off's count (52,056 in release 1.4, 54,283 in release 1.3); in Yosys's count with macros 52,002 at 3, 50,662 at 2 and 58,730 at 4 | signoff_20, synth_lookahead_6 | met |
 | Cycles per node, sustained workload at LOOKAHEAD 3 | 8.0 | 8.000 (8.000 at 4, 5 and 6) | signoff_20 (bench `test=workload`), `make lookahead-sweep` | met |
 | Cycles per node at LOOKAHEAD 2 | 9 (requirements) | 9.000000 (9.000853 in release 1.3, 9.5006 in release 1.2), no cycle above nine by any cause | `make lookahead-sweep` | met |
 | Results one apart at a change of cube, full rate | 18 cycles at LOOKAHEAD 2, 8 per result at 3 to 6 | 18 and 8 in five cases of dense cubes, the queue's drain and one-node cubes (19 at 2 in release 1.4) | `make cube-rate` | met |
