@@ -116,7 +116,10 @@ it passed on a clean clone of commit 8a110e2 in 11.4 minutes beside a
 flow run, the floorplan check passing every item. With the checks of
 releases 1.3 and 1.4 in ``make test``, it passed on clean clones of commits
 688d886 and 7843de5 in 25.8 and 25.7 minutes beside a flow run or a
-sign-off run.
+sign-off run. With the slice timing checks and the window invariants of
+release 1.5, it passed on a clean clone of commit d1477a7 in 31.7 minutes,
+beside a sign-off run for its first 15 minutes, with the command's
+``--only`` run open on the listed mutant check alone.
 
 The clock tree probes on signoff_2's placement, which led to the tree
 step of signoff_3, are recorded in ``cts_probes.rst``. The AXI branch built
