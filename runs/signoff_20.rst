@@ -134,7 +134,11 @@ of the sign-off that lanes 2 to 7 never stage in that cycle
 (``no_stage_in_select_cycle``) and passes all twelve runs, and ``make
 window-invariants-probe`` shows the assertion failing first on a copy of
 the RTL in which lane 6 stages only in that cycle, a copy that the bench
-alone passes. The assertion holds in the runs and is no proof. Neither
+alone passes. The assertion holds in the runs and is no proof. A run of
+the command's function groups (``--only design,bench,mutants``) with
+``patience = 4`` in an uncommitted copy of the configuration, which
+multiplies the command's time-outs, left the same five survivors, each of
+whose proofs gave up within 20 s of CPU time. Neither
 the design nor the draw was changed, so the check stays failed and is
 listed in ``signoff/pending``.
 
