@@ -137,8 +137,8 @@ the RTL in which lane 6 stages only in that cycle, a copy that the bench
 alone passes. The assertion holds in the runs and is no proof. A run of
 the command's function groups (``--only design,bench,mutants``) with
 ``patience = 4`` in an uncommitted copy of the configuration, which
-multiplies the command's time-outs, left the same five survivors, each of
-whose proofs gave up within 20 s of CPU time. Neither
+multiplies the command's time-outs, left the same five survivors. Its proof of the lane 6 mutant ran under a
+limit of 20 s of CPU time. Neither
 the design nor the draw was changed, so the check stays failed and is
 listed in ``signoff/pending``.
 
